@@ -209,11 +209,31 @@ follow in the next clock.
      - Read data, most significant byte first. For a read to this node, the node replaces these
        bytes with the register's value. Otherwise they are forwarded unchanged.
 
-A write takes effect in the ``clk`` domain a few ``clk`` cycles after byte 7 has passed. A read
-samples the register a few ``clk`` cycles after byte 3 has passed. With ``clk`` at 100 MHz or
-more, back-to-back frames are performed one after another. A read whose value has not crossed
-back by byte 8 (because the core is in reset) returns 0xFFFFFFFF, and a write that reaches the
-core while it is in reset is lost.
+The table below gives the timing of an access, with ``E`` the ``ring_clk`` edge that samples
+byte 0, so that byte ``k`` is sampled at ``E + k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Timing
+   * - Read request
+     - Raised at ``E + 3``. The register is sampled at the third rising ``clk`` edge after the
+       request changes, 17 to 25 ns at 120 MHz.
+   * - Read data
+     - The register's value if the acknowledge is seen at ``E + 8``, otherwise 0xFFFFFFFF. The
+       choice holds for all four bytes.
+   * - Write
+     - The request rises at ``E + 7``. The write is performed only when byte 11 arrives with the
+       acknowledge seen, and takes effect 2 to 3 ``clk`` periods after ``E + 11``. A frame cut
+       short never writes.
+   * - Next access
+     - Frames may follow back to back, and the next frame's byte 3 at ``E + 15`` finds the
+       crossing free with ``clk`` at 100 MHz or more.
+
+A read whose value has not crossed back by byte 8 (because the core is in reset) returns
+0xFFFFFFFF. A request that is already raised at the first rising ``clk`` edge after ``rst_n``
+rises is never served, so a write that meets a core reset is lost.
 
 Registers
 ---------

@@ -1,0 +1,136 @@
+Alness-SIB design review
+========================
+
+The plan was reviewed twice before design work, from the requirements and the plan alone. Each
+finding below was worked through a concrete failing case. The table gives the case, its severity,
+the fix now in :doc:`specification`, and the bench run or flow run that covers it. Bench runs are
+named as ``signoff`` names them (their plusargs).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The reader waits for CTU 5, which is committed as skipped. Reading validity back from VB,
+       then the co-located entry, then scaling, puts the concealed record 10 to 11 clocks after
+       its turn, against 8. A resync that commits 149 skipped CTUs can hold the VB read back.
+     - high
+     - The concealment unit scales every region ahead of the merge without waiting for
+       validity. The reader takes a waiting CTU's word from the commit and has priority on VB.
+     - ``test=skiprun`` (latency and a skip run of over 100 CTUs), ``FIGURE
+       conceal_latency_clocks`` of ``test=workload``
+   * - DR-2
+     - One configuration bank for units that work on two pictures: row 0 of picture p+1 is
+       fetched late, or picture p's tail is concealed and written with p+1's factors and base.
+     - high
+     - Two banks tagged with picture numbers. Each unit uses the bank of its own picture. The
+       fetch loads row 0 of p+1 during p's last row.
+     - ``test=pictures`` (losses at the boundary, different factors and bases per picture)
+   * - DR-3
+     - A lost picture start deadlocks the record buffer or shifts every later picture by one
+       bank.
+     - high
+     - ``ri_pic`` replaces a picture-start flag. A new number first commits the rest of the old
+       picture as skipped.
+     - ``test=pictures`` (resync below and above the last committed CTU, a jump by two)
+   * - DR-4
+     - A core reset in mid-burst leaves the fabric expecting the rest of a burst.
+     - high
+     - ``rst_n`` is the ARESETn of both AXI4 ports. The bench's fabric models reset with it.
+     - ``test=core_reset``
+   * - DR-5
+     - Configuration in the ring domain is cleared or switched by a ring reset alone.
+     - high
+     - Both banks live in the ``clk`` domain under ``rst_n``, written through a four-phase
+       crossing.
+     - ``test=ring_reset``
+   * - DR-6
+     - The ring cannot refuse a byte, so a frame during the node's reset release is lost.
+     - medium
+     - The first ``ring_clk`` edge that takes a frame is stated (the third after release).
+     - ``test=ring_reset`` (a frame at that edge and one an edge earlier)
+   * - DR-7
+     - Scaling each record instead of each region multiplies the lane work by four.
+     - medium
+     - Each region is scaled once and held for its four areas.
+     - ``FIGURE concealed_rate_pct`` of ``test=workload``, cell counts of both ``LANES`` settings
+       in :doc:`floorplan`
+   * - DR-8
+     - The east column with three facing pairs is 1,418 um tall under a 200 um band, in a core
+       1,594 um high.
+     - high
+     - MS moves to the south end of the spine, and each column holds two pairs.
+     - Floorplan check in ``make flow-ci``, global route overflow at the channel mouths
+   * - DR-9
+     - A base repaired at 8.333 ns leaves lane stages up to 294 ps short at 8.039 ns, which the
+       ECO's 1,500 instances cannot recover.
+     - medium
+     - Synthesis and placement-stage repair aim at 8.039 ns.
+     - Placed timing at 8.039 ns in ``runs/``, ECO round record
+   * - DR-10
+     - About 0.3 ns of hold is missing on each of the 704 SRAM data inputs after OCV.
+     - low
+     - The SRAM clock pins lead the register tree by about 1.0 ns, and about 700 hold cells are
+       budgeted in the channels.
+     - Hold at slow and fast after the clock tree, with the count of hold cells
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A CTU cut short by an error is neither complete nor skipped, so it never commits and the
+       output hangs.
+     - high
+     - An error commits the CTU in progress at once with the regions whose four records were
+       stored (validity 0x001F for 20 good records).
+     - ``test=errors``
+   * - R2-2
+     - A slice restarts at a CTU that is already committed. The writer either runs past 509 or
+       overwrites slots in use.
+     - high
+     - The writer drops records of committed CTUs and stores from the first uncommitted one.
+     - ``test=errors``
+   * - R2-3
+     - The concealment unit, two regions ahead, scales CTU 0 of picture p+1 with picture p's
+       factors.
+     - medium
+     - Each region carries its picture number, and the factors come from that picture's bank.
+     - ``test=pictures``
+   * - R2-4
+     - After a core reset in mid-CTU the writer counts areas from 0 and stores records in the
+       wrong areas.
+     - high
+     - The writer leaves reset discarding until an independent start. The reader starts at CTU 0
+       of that picture with the earlier CTUs skipped.
+     - ``test=core_reset``
+   * - R2-5
+     - A ring reset after the first synchronizer stage has taken the request lets the bank
+       capture a cleared payload.
+     - medium
+     - The payload is held in flops without reset that change only while request and
+       acknowledge are both low. No new request starts until acknowledge is low.
+     - ``test=ring_reset``
+   * - R2-6
+     - With one outstanding burst and 80 clocks of fabric latency a row takes 2,880 clocks, and a
+       committed concealed CTU waits about 960 clocks at the row start.
+     - medium
+     - The fetch keeps four bursts outstanding, and the fabric's latency and bandwidth are stated
+       in :doc:`integration`.
+     - ``test=backpressure`` (80-clock read latency)
