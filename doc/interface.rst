@@ -259,7 +259,8 @@ address returns 0.
      - RO
      - 0
      - [3:0] number of the last drained picture, [4] a picture has drained since reset,
-       [8] bank 0 valid, [9] bank 1 valid, [12] writer discarding
+       [8] bank 0 valid, [9] bank 1 valid (cleared when the bank is released), [12] writer
+       discarding
    * - 0x0010
      - ``ERROR_RECORDS``
      - RO

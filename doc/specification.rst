@@ -48,7 +48,8 @@ Units
    * - Validity bitmap
      - ``sib_validity``
      - One 16-bit word per CTU for two pictures. Bit ``r`` is set when region ``r`` was stored.
-       Macro ``{picture parity, ctu[8]}``, address ``ctu[7:0]``
+       Macro ``{picture parity, ctu[8]}``, address ``ctu[7:0]``. The parity toggles at every
+       picture that the writer starts, so it is not a bit of ``ri_pic``
      - VB, four 256x16
    * - Fetch
      - ``sib_fetch``
@@ -126,10 +127,14 @@ stored is counted in ``DISCARDED_RECORDS``, and every error in ``ERROR_RECORDS``
 
 A CTU is committed when its records and its validity word are written. The writer commits CTUs
 strictly in order, and a skipped CTU (validity word 0) is committed by writing its validity word
-only. Skipped CTUs are committed at one a clock, and ``ri_ready`` is low while a run of them is
-being committed.
+only. Skipped CTUs are committed at one a clock, and ``ri_ready`` falls within two clocks when a run
+of them starts and stays low until it is committed, because two records may already be queued
+behind the input register.
 
-The writer fills slot ``s`` only after the reader has finished the CTU that last used it. It
+A slot is held from the commit of a CTU with a nonzero validity word until the reader's last
+record buffer read of that CTU. The writer starts filling slot ``s`` only while it is not held.
+A CTU cut short before its first region was complete commits validity word 0 and does not hold
+its slot, because the reader never reads it. The writer
 never runs more than one picture ahead of the reader, so it starts a new picture only after the
 reader has finished the picture before the writer's current one. In both cases ``ri_ready``
 is low until the condition clears. The record buffer port is shared, with the reader first. A
@@ -161,7 +166,10 @@ Concealment
 
 The concealment unit does not wait for validity. It walks the regions of the reader's pictures
 in order, reads each region's co-located entry from the row buffer, scales it, and holds the
-result for up to two regions ahead of the merge. The merge takes one result per region, whether
+results of the region being merged and of up to two regions ahead. It releases a row's results
+only once the whole row is in the buffer. At the end of a picture it runs on into the next
+picture that the fetch has chosen, and drops and recomputes those results if the writer starts
+another picture number. The merge takes one result per region, whether
 the region is stored or concealed, so each region is scaled exactly once.
 
 A co-located entry is *usable* when ``available`` = 1, ``intra`` = 0, at least one of
@@ -194,15 +202,18 @@ Fetch
 
 For picture ``p`` and CTU row ``y``, the fetch issues 30 read bursts of 16 beats, one per CTU in
 column order, at ``COLOC_BASE + 256 (30 y + x)``. Beat ``k`` of CTU column ``x`` is the entry of
-region ``k`` and is written to row buffer entry ``16 x + k``. Up to four bursts are outstanding.
-A beat whose ``cr_rresp`` is not OKAY marks its entry not usable and counts in ``READ_ERRORS``.
+region ``k`` and is written to row buffer entry ``16 x + k``. The fetch works on one row at a
+time with up to four bursts outstanding, and ``cr_rready`` is low for one clock after each
+burst's last beat to free the row buffer port. A beat whose ``cr_rresp`` is not OKAY is stored
+with ``available`` cleared, so its entry is not usable, and counts in ``READ_ERRORS``.
 
 Row buffers alternate. The fetch fills one while the concealment unit reads the other, and it
 starts a row as soon as the concealment unit has finished the row that used that buffer before.
 So the fetch runs one row ahead. During a picture's last row it loads row 0 of the next picture,
-whose number it takes from the other configuration bank (the valid bank whose picture number is
-not the current one). If the next picture that the writer starts has another number, that row is
-fetched again for the right picture, and the latency bound below does not hold for that CTU row.
+whose number it takes, when it issues that row's first burst, from the other configuration bank
+(the valid bank whose picture number is not the current one). If the next picture that the
+writer starts has another number, the row is fetched again for the right picture once its
+bursts in flight have finished.
 
 After ``rst_n`` the fetch waits for the writer's first picture.
 
@@ -233,18 +244,24 @@ works on: the fetch the picture it fetches for, the concealment unit each region
 reader its picture, and the motion writer each entry's picture. If both banks are valid with the
 same number, bank 0 is used. A unit that finds no bank for its picture waits.
 
+The block releases a bank (clears its valid bit) when the bank's picture drains, and when the
+writer starts a picture whose number passes over the bank's number, so that a picture that was
+lost whole does not leave a stale bank for a later picture with the same number. A ring write of
+``BANK_PICTURE`` in the same clock as a release takes effect.
+
 You commit picture ``p + 1``'s bank before picture ``p``'s last CTU row starts, and rewrite a
-bank only after ``STATUS`` reports its picture drained, or after the writer has passed that
-picture number without a record for it.
+bank only when ``STATUS`` shows it released.
 
 Latency and throughput
 ----------------------
 
-A record's *turn* starts in the clock after the previous record left ``ro_``, or in the clock in
-which its CTU was committed, whichever is later, with ``ro_ready`` high. A concealed record leaves
-within 8 clocks of its turn. Because the concealed result of its region is already waiting, it
-leaves in 2 clocks (merge select, then the ``ro_`` register), once its CTU row's co-located
-entries are fetched.
+A record's *turn* starts in the clock after the previous record left ``ro_``, in the clock in
+which its CTU was committed, or in the clock after the last beat of its CTU row's co-located
+entries arrived, whichever is latest, with ``ro_ready`` high. A concealed record leaves within 8
+clocks of its turn. Because the concealed result of its region is already waiting, it leaves 2
+clocks after a commit (merge select, then the ``ro_`` register), and 3 clocks after a row's last
+beat. The fabric requirement in :doc:`integration` keeps the row ahead of the reader, so the last
+case arises only at the first picture after a reset and when a next-picture guess was wrong.
 
 With ``ro_ready`` high and the input ahead of the output, the block sends one record a clock,
 stored or concealed. The bench measures ``stored_rate_pct`` and ``concealed_rate_pct`` over the
@@ -316,3 +333,13 @@ left open:
 - The concealment unit takes each region's factors from the bank of that region's picture, not
   the reader's, so the first regions of a picture are not scaled with the previous picture's
   factors.
+- The validity bitmap's picture half toggles at each picture start. Taken from ``ri_pic``, a
+  jump by two lets the writer overwrite words that the reader has not read.
+- A slot is held from the commit of a CTU with stored regions. Held from the first stored record,
+  a CTU cut short in its first region holds its slot for ever and deadlocks the writer.
+- The fetch chooses the next picture when it issues that picture's first burst, and the block
+  releases banks whose picture drained or was passed over. Otherwise a jump by two stalls the
+  fetch on a bank that was cleared, or a later picture with the same number uses a stale bank.
+- The reader has priority on VB and takes a waiting CTU's validity word from the commit. Without
+  the bypass a concealed record leaves 5 clocks after its turn, and with the writer first on VB
+  3 clocks after it.
