@@ -25,7 +25,7 @@ First review
      - high
      - The concealment unit scales every region ahead of the merge without waiting for
        validity. The reader takes a waiting CTU's word from the commit and has priority on VB.
-     - ``test=skiprun`` (latency and a skip run of over 100 CTUs), ``FIGURE
+     - ``test=skip`` (latency and a skip run of over 100 CTUs), ``FIGURE
        conceal_latency_clocks`` of ``test=workload``
    * - DR-2
      - One configuration bank for units that work on two pictures: row 0 of picture p+1 is
@@ -133,4 +133,4 @@ Second review
      - medium
      - The fetch keeps four bursts outstanding, and the fabric's latency and bandwidth are stated
        in :doc:`integration`.
-     - ``test=backpressure`` (80-clock read latency)
+     - ``test=stress,seed=5`` (80-clock read latency)
