@@ -145,6 +145,9 @@ module alness_sib #(
   wire count_picture;
   wire [3:0] drained_picture;
   wire drained_any;
+  wire drained_pulse;
+  wire picture_changed;
+  wire [3:0] previous_picture;
   wire writer_discarding;
 
   sib_writer u_writer (
@@ -177,6 +180,8 @@ module alness_sib #(
     .writer_parity(writer_parity),
     .writer_picture(writer_picture),
     .writer_next_ctu(writer_next_ctu),
+    .picture_changed(picture_changed),
+    .previous_picture(previous_picture),
     .count_error_record(count_error_record),
     .count_discarded_record(count_discarded_record),
     .writer_discarding(writer_discarding)
@@ -338,7 +343,8 @@ module alness_sib #(
     .mw_bready(mw_bready),
     .count_write_error(count_write_error),
     .drained_picture(drained_picture),
-    .drained_any(drained_any)
+    .drained_any(drained_any),
+    .drained_pulse(drained_pulse)
   );
 
   sib_ring_node u_ring_node (
@@ -368,6 +374,10 @@ module alness_sib #(
     .count_picture(count_picture),
     .drained_picture(drained_picture),
     .drained_any(drained_any),
+    .drained_pulse(drained_pulse),
+    .picture_changed(picture_changed),
+    .previous_picture(previous_picture),
+    .current_picture(writer_picture),
     .writer_discarding(writer_discarding)
   );
 

@@ -26,7 +26,8 @@ module sib_motion_writer (
   output mw_bready,
   output count_write_error,
   output [3:0] drained_picture,
-  output drained_any
+  output drained_any,
+  output drained_pulse
 );
 
   // Register the reader's entry
@@ -285,6 +286,7 @@ module sib_motion_writer (
   reg [3:0] done_picture;
   reg [3:0] drained;
   reg drained_flag;
+  reg drained_now;
   wire sent_now = sent_seen || picture_sent;
   wire done_now = done_seen || picture_done;
   wire [3:0] picture_now = picture_done ? burst_head[3:0] : done_picture;
@@ -296,18 +298,22 @@ module sib_motion_writer (
       done_picture <= 4'd0;
       drained <= 4'd0;
       drained_flag <= 1'b0;
+      drained_now <= 1'b0;
     end else if (sent_now && done_now) begin
       sent_seen <= 1'b0;
       done_seen <= 1'b0;
       drained <= picture_now;
       drained_flag <= 1'b1;
+      drained_now <= 1'b1;
     end else begin
       sent_seen <= sent_now;
       done_seen <= done_now;
       done_picture <= picture_now;
+      drained_now <= 1'b0;
     end
 
   assign drained_picture = drained;
   assign drained_any = drained_flag;
+  assign drained_pulse = drained_now;
 
 endmodule

@@ -28,6 +28,10 @@ module sib_ring_node #(
   input count_picture,
   input [3:0] drained_picture,
   input drained_any,
+  input drained_pulse,
+  input picture_changed,
+  input [3:0] previous_picture,
+  input [3:0] current_picture,
   input writer_discarding
 );
 
@@ -263,14 +267,20 @@ module sib_ring_node #(
       pictures <= pictures + {31'd0, event_pulse[5]};
     end
 
+  // Measure the span that a picture change passes over
+  wire [3:0] passed_span = current_picture - previous_picture;
+
   // Configuration banks
-  // Every register has its own clock gate, which opens for one clock on a ring write to it.
+  // Every register has its own clock gate, which opens for one clock on a ring write to it. The
+  // valid bit's gate also opens when the bank is released, and a write in that clock wins.
   genvar bank;
   genvar entry;
 
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : gen_bank
       wire bank_write = write_strobe && payload_address[15:8] == bank + 1;
+      wire picture_write = bank_write && payload_address[7:0] == 8'h00;
+      wire valid_clock;
       wire picture_clock;
       wire coloc_clock;
       wire motion_clock;
@@ -279,35 +289,53 @@ module sib_ring_node #(
       reg [31:8] coloc_base;
       reg [31:8] motion_base;
 
+      // Release the bank when its picture drains or a picture change passes over it
+      wire [3:0] passed_offset = picture - previous_picture;
+      wire drained_hit = drained_pulse && picture == drained_picture;
+      wire passed_hit = picture_changed && passed_offset != 4'd0 && passed_offset < passed_span;
+      wire release_bank = valid && (drained_hit || passed_hit);
+
+      // Run the bank clocks while the core is in reset, so that the bank registers see a clock
+      // edge with their reset asserted even where the reset's own edge came before power-up.
+      sib_clock_gate u_gate_valid (
+        .clk(clk),
+        .enable(picture_write || release_bank || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(valid_clock)
+      );
+
       sib_clock_gate u_gate_picture (
         .clk(clk),
-        .enable(bank_write && payload_address[7:0] == 8'h00),
+        .enable(picture_write || !reset_n),
         .test_enable(scan_en),
         .gated_clk(picture_clock)
       );
 
       sib_clock_gate u_gate_coloc_base (
         .clk(clk),
-        .enable(bank_write && payload_address[7:0] == 8'h01),
+        .enable(bank_write && payload_address[7:0] == 8'h01 || !reset_n),
         .test_enable(scan_en),
         .gated_clk(coloc_clock)
       );
 
       sib_clock_gate u_gate_motion_base (
         .clk(clk),
-        .enable(bank_write && payload_address[7:0] == 8'h02),
+        .enable(bank_write && payload_address[7:0] == 8'h02 || !reset_n),
         .test_enable(scan_en),
         .gated_clk(motion_clock)
       );
 
-      always @(posedge picture_clock or negedge reset_n)
-        if (!reset_n) begin
+      always @(posedge valid_clock or negedge reset_n)
+        if (!reset_n)
           valid <= 1'b0;
+        else
+          valid <= picture_write && payload_data[8];
+
+      always @(posedge picture_clock or negedge reset_n)
+        if (!reset_n)
           picture <= 4'd0;
-        end else begin
-          valid <= payload_data[8];
+        else
           picture <= payload_data[3:0];
-        end
 
       always @(posedge coloc_clock or negedge reset_n)
         if (!reset_n)
@@ -332,7 +360,7 @@ module sib_ring_node #(
 
         sib_clock_gate u_gate_factor (
           .clk(clk),
-          .enable(bank_write && payload_address[7:0] == 8'h40 + entry),
+          .enable(bank_write && payload_address[7:0] == 8'h40 + entry || !reset_n),
           .test_enable(scan_en),
           .gated_clk(factor_clock)
         );

@@ -29,6 +29,8 @@ module sib_writer (
   output writer_parity,
   output [3:0] writer_picture,
   output [8:0] writer_next_ctu,
+  output picture_changed,
+  output [3:0] previous_picture,
   output count_error_record,
   output count_discarded_record,
   output writer_discarding
@@ -242,6 +244,22 @@ module sib_writer (
         storing <= 1'b1;
     end
 
+  // Report each picture start that ends a picture
+  // The pulse comes in the clock after the start, when writer_picture already shows the new
+  // number and previous_picture the old one.
+  reg changed;
+  reg [3:0] previous;
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      changed <= 1'b0;
+      previous <= 4'd0;
+    end else begin
+      changed <= do_start && started;
+      if (do_start)
+        previous <= picture;
+    end
+
   // Track slots that hold records the reader still needs
   wire commit_stored = full_commit || do_commit && partial_word != 16'd0;
   wire [15:0] set_mask = commit_stored ? 16'd1 << commit_pointer[3:0] : 16'd0;
@@ -306,5 +324,7 @@ module sib_writer (
   assign writer_parity = parity;
   assign writer_picture = picture;
   assign writer_next_ctu = commit_pointer;
+  assign picture_changed = changed;
+  assign previous_picture = previous;
 
 endmodule

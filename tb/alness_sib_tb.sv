@@ -364,6 +364,10 @@ module alness_sib_tb;
       committed[writer_slot][ctu] = 0;
     for (int row = 0; row < 17; row++)
       row_fetched[writer_slot][row] = -1;
+    if (writer_has_picture)
+      for (int b = 0; b < 2; b++)
+        if (bank_valid[b] && 4'(bank_picture[b] - writer_picture) != 4'd0 && 4'(bank_picture[b] - writer_picture) < 4'(picture - writer_picture))
+          bank_valid[b] = 0;
     picture_number[writer_slot] = picture;
     config_ready[writer_slot] = 0;
     writer_count = writer_count + 1;
@@ -798,6 +802,9 @@ module alness_sib_tb;
       while (drained_count < output_count && drained_count < response_count) begin
         last_drained_picture = picture_number[drained_count % SLOTS];
         drained_count = drained_count + 1;
+        for (int b = 0; b < 2; b++)
+          if (bank_picture[b] == last_drained_picture)
+            bank_valid[b] = 0;
       end
     end
 

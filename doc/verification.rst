@@ -1,0 +1,73 @@
+Alness-SIB verification
+=======================
+
+The block is verified by a self-checking top-level testbench, a Python reference model, two
+Murphi models, and the sign-off command ``signoff`` with its configuration in
+``signoff/alness_sib.toml``. This page lists what each of them runs.
+
+Testbench
+---------
+
+``tb/alness_sib_tb.sv`` instantiates ``alness_sib`` as ``dut`` and was written from
+:doc:`specification`. Its scoreboard applies the writer rules to the records that it sends and
+predicts every output record and every motion write beat. Stored records must equal the record
+sent, and concealed records are rebuilt from the co-located memory image and the bank factors.
+It also checks the AXI4 rules it can see (burst length 15, 256-byte alignment, ``wlast`` on the
+16th beat, at most four bursts outstanding, no valid dropped before ready), the ports that must
+stay low in reset, the forwarding of every ring byte, and the counters and ``STATUS`` at the end
+of each run. A run that makes no transfer for 40,000 clocks fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - Three full pictures with a 57-CTU loss at one record a clock. Prints ``FIGURE
+       stored_rate_pct``, ``FIGURE concealed_rate_pct`` and ``FIGURE conceal_latency_clocks``,
+       and gives the activity for power
+   * - ``test=errors``
+     - Discards before the first start, dependent segments after an error, errors in areas 0
+       and 63, a CTU cut short, a restart behind the commit point, out-of-sequence CTUs, CTU 511,
+       records after a complete picture
+   * - ``test=pictures``
+     - Lost picture starts with resync below and above the last commit, a jump by two, losses
+       at a picture boundary with different factors and bases, five pictures through two banks
+   * - ``test=skip``
+     - A 129-CTU loss and three losses resolved while the reader is drained, latency at most 8
+   * - ``test=stress,seed=5``
+     - Back-pressure on every port, an 80-clock read latency, read and write error responses
+   * - ``test=core_reset``
+     - ``rst_n`` alone with read and write bursts in flight, ring accesses during the reset, the
+       first transfer at the third edge, discarding until an independent start
+   * - ``test=ring_reset``
+     - ``ring_rst_n`` alone in mid-frame and mid-picture, a frame at the second edge (not taken)
+       and at the third (taken), 26 reset points across a write's crossing
+   * - ``test=registers``
+     - Reset values, masks, read-only and unused addresses, other node identifiers, unknown
+       commands, short and back-to-back frames, a counter read while counting
+   * - ``test=model``
+     - Replays the reference model's vectors and compares every record and beat
+   * - ``test=random,seed=1`` (2, 4)
+     - Random losses, at full rate (seed 1) and with back-pressure (seeds 2 and 4)
+
+The bench does not yet cover a wrong next-picture guess of the fetch, the order of read
+addresses within a row (only the data that arrives is checked), or the slot-reuse and
+one-picture-ahead rules other than through the data they would corrupt. Latencies are measured
+from the clock that took the causing record, so they are upper bounds.
+
+Reference model and model check
+-------------------------------
+
+See :doc:`model_check`. ``make model`` runs both Murphi models (Debian package ``rumur``) outside
+CI. ``python3 model/sib_model.py --self-test`` runs the model's hand-computed cases.
+
+Sign-off
+--------
+
+``signoff run signoff/alness_sib.toml`` runs every check of the sign-off command on the routed
+database. CI runs the function checks (``--only lock,design,bench,mutants``), the flow through
+global placement, the early constraint check on the placed database and the floorplan check.
+Scripts of the project cover what the command does not: the floorplan and scan targets
+(``scripts/check_floorplan.tcl``) and the constraint reading (``scripts/check_constraints.tcl``).
+The design is one flat level, so no flat-timing script across levels is needed.

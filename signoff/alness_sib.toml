@@ -1,0 +1,23 @@
+include = "signoff/alness_sib.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/alness_sib_func.sdc"]
+vars = { PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alness_sib_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
