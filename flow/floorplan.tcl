@@ -1,0 +1,77 @@
+# Floorplan
+source flow/open.tcl
+
+# Read the synthesized netlist
+read_libraries
+read_physical
+read_verilog $build/1_synth.v
+link_design $design
+setup_timing $repair_period_ns
+
+# Sum the cell and macro areas
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        incr macro_count
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Derive the core from the areas at the starting utilization
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set core_width [expr {$aspect_ratio * $core_height}]
+puts "FLOORPLAN standard cells [format %.0f $cell_area] um2, $macro_count macros [format %.0f $macro_area] um2"
+puts "FLOORPLAN core area ([format %.0f $cell_area] + [format %.0f $macro_area]) / $target_utilization = [format %.0f $core_area] um2"
+puts "FLOORPLAN core at $aspect_ratio:1 is [format %.1f $core_width] x [format %.1f $core_height] um"
+
+# Check that the macro columns and the spine fit
+set wide_master [[ord::get_db] findMaster [lindex $sram_masters 0]]
+set narrow_master [[ord::get_db] findMaster [lindex $sram_masters 1]]
+set wide_width [ord::dbu_to_microns [$wide_master getWidth]]
+set wide_height [ord::dbu_to_microns [$wide_master getHeight]]
+set narrow_height [ord::dbu_to_microns [$narrow_master getHeight]]
+set pair_height [expr {2 * $wide_height + $channel_um}]
+set needed_width [expr {3 * $wide_width + 2 * $spine_clearance_um}]
+set needed_height [expr {$north_band_um + 2 * $pair_height + 2 * $back_to_back_um + 2 * $narrow_height + $channel_um}]
+puts "FLOORPLAN macro columns and spine need [format %.1f $needed_width] x [format %.1f $needed_height] um"
+if {$core_width < $needed_width || $core_height < $needed_height} {
+    set scale [expr {max($needed_width / $core_width, $needed_height / $core_height)}]
+    set core_width [expr {$core_width * $scale}]
+    set core_height [expr {$core_height * $scale}]
+    puts "FLOORPLAN core grown by [format %.3f $scale] to fit the macros"
+}
+
+# Snap the core to the site grid and rows
+set core_width [expr {ceil($core_width / $site_width_um) * $site_width_um}]
+set core_height [expr {ceil($core_height / $row_height_um) * $row_height_um}]
+set margin_x [expr {ceil($die_margin_um / $site_width_um) * $site_width_um}]
+set margin_y [expr {ceil($die_margin_um / $row_height_um) * $row_height_um}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts "FLOORPLAN core [format %.2f $core_width] x [format %.2f $core_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um"
+puts "FLOORPLAN utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
+
+# Create the die, core and rows
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Create routing tracks on the cell grid
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x_um -y_offset 0 -y_pitch $track_pitch_y_um
+}
+make_tracks $supply_pin_layer -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+
+# Record the synthesized area for the floorplan check
+odb::dbDoubleProperty_create $block synthesized_cell_area_um2 $cell_area
+odb::dbDoubleProperty_create $block target_utilization $target_utilization
+
+save_stage 2_1_floorplan

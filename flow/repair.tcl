@@ -1,0 +1,56 @@
+# Placement repair
+source flow/open.tcl
+open_stage 3_1_global
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+estimate_parasitics -placement
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# List the rebuffer cells that sit in runs of single-fanout buffers
+proc buffer_chains {minimum} {
+    set next {}
+    set fed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+            dict set next [$inst getName] [[lindex $loads 0] getName]
+            dict set fed [[lindex $loads 0] getName] 1
+        }
+    }
+    set names {}
+    dict for {head successor} $next {
+        if {[dict exists $fed $head]} continue
+        set run [list $head]
+        while {[dict exists $next [lindex $run end]]} { lappend run [dict get $next [lindex $run end]] }
+        if {[llength $run] >= $minimum} { lappend names {*}$run }
+    }
+    return $names
+}
+
+# Repair slew, capacitance and fanout
+repair_design
+
+# Repair setup at the repair period and legalize, up to three times
+# repair_timing can string dozens of buffers on one wire and then fail on it. Remove such runs,
+# buffer those wires again by slew and capacitance, and repair once more.
+foreach pass {1 2 3} {
+    repair_timing -setup -setup_margin $setup_margin_ns -max_buffer_percent $max_repair_buffer_percent
+    detailed_placement
+    estimate_parasitics -placement
+    set chained [buffer_chains 4]
+    puts "REPAIR pass $pass leaves [llength $chained] buffers in runs"
+    if {![llength $chained] || $pass == 3} break
+    remove_buffers {*}$chained
+    repair_design
+}
+report_worst_slack -max
+report_tns
+
+# Connect the supply pins of the new buffers
+global_connect
+
+save_stage 3_2_repair
