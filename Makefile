@@ -15,6 +15,7 @@ OPENROAD := openroad -no_init -exit
 YOSYS := yosys -q
 
 .PHONY: all synth floorplan place flow-ci check-floorplan check-placed check-constraints placed-timing clean-flow FORCE
+.PHONY: ci function early model model-self-test
 
 all: place placed-timing check-placed
 
@@ -116,5 +117,25 @@ flow-ci: check-constraints check-floorplan
 
 clean-flow:
 	rm -rf $(B)
+
+# function checks of the sign-off command
+SIGNOFF_CONFIG := signoff/alness_sib.toml
+SIGNOFF_OUT := build/signoff
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
+
+# constraints and taps on the placed database
+early: $(B)/3_1_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_1_global.odb -j 8
+
+# reference model and model check
+model-self-test:
+	python3 model/sib_model.py --self-test
+
+model:
+	bash model/run_models.sh
+
+# everything that CI runs
+ci: model-self-test function flow-ci early
 
 FORCE:
