@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is at the slow corner (1.08 V,
+125 C) with 5% derates and the locked uncertainties. Placement-stage figures use estimated
+parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Period (ns)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - placed-1
+     - Detailed placement
+     - 8.039
+     - -0.150
+     - -0.289
+     - not timed (no tree)
+     - not routed
+     - not routed
+     - 561,898
+     - :doc:`placed-1`
+   * - placed-1
+     - Detailed placement
+     - 8.333
+     - +0.144
+     - 0
+     - not timed (no tree)
+     - not routed
+     - not routed
+     - 561,898
+     - :doc:`placed-1`
