@@ -15,9 +15,10 @@ OPENROAD := openroad -no_init -exit
 YOSYS := yosys -q
 
 .PHONY: all synth floorplan place flow-ci check-floorplan check-placed check-constraints placed-timing clean-flow FORCE
-.PHONY: ci function early model model-self-test
+.PHONY: check-scan cts route final gds handoff layout-picture
+.PHONY: ci function early model model-self-test x-check bench-lanes2
 
-all: place placed-timing check-placed
+all: place placed-timing check-placed check-scan handoff layout-picture
 
 # Rewrite a stage's stamp only when the content of its inputs changes
 define stamp
@@ -115,6 +116,78 @@ check-constraints: $(B)/3_1_global.odb
 
 flow-ci: check-constraints check-floorplan
 
+# scan chains, stitched by location on the placed design
+$(STAMPS)/scan_stitch: FORCE $(B)/3_3_detail.odb
+	$(call stamp,flow/scan_stitch.tcl $(COMMON) $(B)/3_3_detail.odb)
+$(B)/3_4_stitch.odb: $(STAMPS)/scan_stitch
+	$(call run,$(OPENROAD) flow/scan_stitch.tcl,scan_stitch)
+
+check-scan: $(B)/3_4_stitch.odb
+	$(call run,CHECK_DB=$(B)/3_4_stitch.odb $(OPENROAD) scripts/check_scan.tcl,check_scan)
+
+# clock tree and the timing repair that follows it
+$(STAMPS)/clock_tree: FORCE $(B)/3_4_stitch.odb
+	$(call stamp,flow/clock_tree.tcl $(COMMON) $(B)/3_4_stitch.odb)
+$(B)/4_1_cts.odb: $(STAMPS)/clock_tree
+	$(call run,$(OPENROAD) flow/clock_tree.tcl,clock_tree)
+
+$(STAMPS)/clock_repair: FORCE $(B)/4_1_cts.odb
+	$(call stamp,flow/clock_repair.tcl $(COMMON) $(B)/4_1_cts.odb)
+$(B)/4_2_repair.odb: $(STAMPS)/clock_repair
+	$(call run,$(OPENROAD) flow/clock_repair.tcl,clock_repair)
+
+cts: $(B)/4_2_repair.odb
+
+# routing
+$(STAMPS)/global_route: FORCE $(B)/4_2_repair.odb
+	$(call stamp,flow/global_route.tcl $(COMMON) $(B)/4_2_repair.odb)
+$(B)/5_1_grt.odb: $(STAMPS)/global_route
+	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
+
+$(STAMPS)/detail_route: FORCE $(B)/5_1_grt.odb
+	$(call stamp,flow/detail_route.tcl $(COMMON) $(B)/5_1_grt.odb)
+$(B)/5_2_route.odb: $(STAMPS)/detail_route
+	$(call run,$(OPENROAD) flow/detail_route.tcl,detail_route)
+
+route: $(B)/5_2_route.odb
+
+# fill, final database and its check
+$(STAMPS)/fill: FORCE $(B)/5_2_route.odb
+	$(call stamp,flow/fill.tcl $(COMMON) $(B)/5_2_route.odb)
+$(B)/5_3_fill.odb: $(STAMPS)/fill
+	$(call run,$(OPENROAD) flow/fill.tcl,fill)
+
+$(STAMPS)/final: FORCE $(B)/5_3_fill.odb
+	$(call stamp,flow/final.tcl $(COMMON) $(B)/5_3_fill.odb)
+$(B)/6_final.odb: $(STAMPS)/final
+	$(call run,$(OPENROAD) flow/final.tcl,final)
+	$(call run,CHECK_DB=$(B)/6_final.odb $(OPENROAD) scripts/check_scan.tcl,check_scan_final)
+
+final: $(B)/6_final.odb
+
+# GDS streamed by KLayout from the final DEF
+$(B)/6_final.gds: $(B)/6_final.odb flow/stream_gds.py
+	$(call run,$(PYTHON_EXE) flow/stream_gds.py,stream_gds)
+
+gds: $(B)/6_final.gds
+
+# hand-off views: Liberty and SPEF per corner, SDC per mode, each from a session of its own
+HANDOFF := $(B)/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+$(HANDOFF)/alness_sib_%.lib: $(B)/6_final.odb flow/handoff_corner.tcl
+	$(call run,HANDOFF_CORNER=$* $(OPENROAD) flow/handoff_corner.tcl,handoff_$*)
+$(HANDOFF)/alness_sib_%.sdc: $(B)/6_final.odb flow/handoff_mode.tcl
+	$(call run,HANDOFF_MODE=$* $(OPENROAD) flow/handoff_mode.tcl,handoff_$*)
+
+handoff: gds $(HANDOFF_CORNERS:%=$(HANDOFF)/alness_sib_%.lib) $(HANDOFF_MODES:%=$(HANDOFF)/alness_sib_%.sdc)
+
+# layout picture of the routed design
+$(B)/reports/layout.png: $(B)/6_final.odb flow/layout_image.tcl
+	$(call run,QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/layout_image.tcl,layout_image)
+
+layout-picture: $(B)/reports/layout.png
+
 clean-flow:
 	rm -rf $(B)
 
@@ -135,7 +208,15 @@ model-self-test:
 model:
 	bash model/run_models.sh
 
+# four-state check of the control outputs after reset
+x-check:
+	bash scripts/x_check.sh
+
+# the bench's rate and latency runs with two scaling lanes
+bench-lanes2:
+	bash scripts/bench_lanes2.sh
+
 # everything that CI runs
-ci: model-self-test function flow-ci early
+ci: model-self-test x-check function bench-lanes2 flow-ci early
 
 FORCE:

@@ -203,8 +203,8 @@ Fetch
 For picture ``p`` and CTU row ``y``, the fetch issues 30 read bursts of 16 beats, one per CTU in
 column order, at ``COLOC_BASE + 256 (30 y + x)``. Beat ``k`` of CTU column ``x`` is the entry of
 region ``k`` and is written to row buffer entry ``16 x + k``. The fetch works on one row at a
-time with up to four bursts outstanding, and ``cr_rready`` is low for one clock after each
-burst's last beat to free the row buffer port. A beat whose ``cr_rresp`` is not OKAY is stored
+time with up to four bursts outstanding, and ``cr_rready`` is low in the second clock after
+each burst's last beat to free the row buffer port. A beat whose ``cr_rresp`` is not OKAY is stored
 with ``available`` cleared, so its entry is not usable, and counts in ``READ_ERRORS``.
 
 Row buffers alternate. The fetch fills one while the concealment unit reads the other, and it

@@ -51,10 +51,34 @@ of each run. A run that makes no transfer for 40,000 clocks fails.
    * - ``test=random,seed=1`` (2, 4)
      - Random losses, at full rate (seed 1) and with back-pressure (seeds 2 and 4)
 
-The bench does not yet cover a wrong next-picture guess of the fetch, the order of read
-addresses within a row (only the data that arrives is checked), or the slot-reuse and
-one-picture-ahead rules other than through the data they would corrupt. Latencies are measured
-from the clock that took the causing record, so they are upper bounds.
+Every run also checks that ``cr_rready`` falls after each burst's last beat, and that each CTU
+row is complete in its buffer before the reader could start it where the fabric meets the
+requirement of :doc:`integration`. The pictures run releases banks by drain and by a jump that
+passes over a committed bank, lands ``BANK_PICTURE`` writes one clock before, at and one clock
+after a release, and makes the fetch guess the next picture wrongly and fetch row 0 again.
+
+The bench does not check the order of read addresses within a row (only the data that arrives),
+or the slot-reuse and one-picture-ahead rules other than through the data they would corrupt.
+Latencies are measured from the clock that took the causing record, or from the last beat of the
+row when that is later, so they are upper bounds.
+
+Other checks
+------------
+
+``scripts/bench_lanes2.sh`` builds the bench with a copy of the top whose ``LANES`` default is 2
+and runs ``test=workload``, ``test=pictures`` and ``test=skip``. With two lanes the rates are
+100 and the worst latency is 1 clock, as with four.
+
+``scripts/x_check.sh`` runs ``tests/x_check_tb.v`` in Icarus with four-state values: both
+resets, idle clocks, ring frames and records, failing if any control output is unknown after
+reset. It found ``ro_conceal`` unknown for 65 clocks after the first picture started, from a
+validity word read before it was written, and passes since the reader loads zero there.
+
+The function checks ``--only mutants,coverage`` (run ``mut2``) caught 29 of 30 mutants over all
+modules and 20 of 20 in control logic, and covered 100% of lines and 99.06% of branches. The
+survivor is bit 21 of the 32-bit ``WRITE_ERRORS`` counter stuck at 0, which needs 2^21 error
+responses to show. The uncovered branches are the reader's ``read_current`` path, which the
+commit bypass and the VB read of the next CTU leave unused.
 
 Reference model and model check
 -------------------------------

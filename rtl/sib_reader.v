@@ -199,7 +199,9 @@ module sib_reader (
         if (last_ctu)
           picture <= writer_picture;
         current_known <= next_known || fill_next;
-        current_word <= next_known ? next_word : fill_word_next;
+        // Load zero when the next word is not known yet, because the VB read data may come
+        // from a word that was never written and would show as unknown on ro_conceal.
+        current_word <= next_known ? next_word : fill_next ? fill_word_next : 16'd0;
         next_known <= 1'b0;
       end else begin
         if (emit)

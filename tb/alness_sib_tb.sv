@@ -10,13 +10,20 @@ module alness_sib_tb;
 
   // Clocks
   real period_ns;
+  real run_period_ns;
+  bit clock_stopped;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
+  // Stop clk low while clock_stopped is set
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.333;
-    forever #(period_ns / 2.0) clk = ~clk;
+    run_period_ns = period_ns;
+    forever begin
+      #(period_ns / 2.0);
+      clk = clock_stopped ? 1'b0 : ~clk;
+    end
   end
 
   initial begin
@@ -67,6 +74,7 @@ module alness_sib_tb;
   logic         ring_out_valid;
   logic [7:0]   ring_out_data;
   logic [7:0]   scan_out;
+  logic         test_mode = 1'b0;
 
   alness_sib dut (
     .clk            (clk),
@@ -112,7 +120,7 @@ module alness_sib_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
@@ -231,6 +239,8 @@ module alness_sib_tb;
   logic [31:0] picture_motion [0:SLOTS-1];
   logic [415:0] picture_factors [0:SLOTS-1];
   longint row_fetched [0:SLOTS-1][0:16];
+  longint start_cycle [0:SLOTS-1];
+  longint last_row_cycle [0:SLOTS-1];
 
   // Writer model
   bit writer_has_picture;
@@ -244,6 +254,7 @@ module alness_sib_tb;
   int commit_step;
 
   // Counts since the last core reset
+  realtime start_time;
   int accepted_records;
   int stored_records;
   int definite_errors;
@@ -271,6 +282,7 @@ module alness_sib_tb;
   logic [31:0] read_burst_address [$];
   int read_beat;
   longint burst_done [logic [31:0]];
+  int reads_of_config [int];
   longint last_read_cycle;
 
   // Measurements
@@ -370,9 +382,12 @@ module alness_sib_tb;
           bank_valid[b] = 0;
     picture_number[writer_slot] = picture;
     config_ready[writer_slot] = 0;
+    start_cycle[writer_slot] = cycle;
+    last_row_cycle[writer_slot] = CYCLE_LIMIT;
     writer_count = writer_count + 1;
     writer_has_picture = 1;
     writer_picture = picture;
+    start_time = $realtime;
     commit_ctu = 0;
     stored_areas = 0;
     storing = 0;
@@ -489,6 +504,7 @@ module alness_sib_tb;
     read_burst_address.delete();
     read_beat = 0;
     burst_done.delete();
+    reads_of_config.delete();
     last_leave = cycle;
     ro_held = 0;
     stretch_count = 0;
@@ -588,6 +604,26 @@ module alness_sib_tb;
       model_out_index = model_out_index + 1;
     end
 
+    // Expect each row in its buffer before the reader could start it
+    // The fabric meets the requirement of the integration notes whenever latencies are checked, so
+    // the fetch runs a row ahead. Row 0 is exempt at the first picture after a core reset, and
+    // when the writer started its picture after the reader had entered the last row of the
+    // picture before, because the fetch may then have guessed another number.
+    if (output_area == 0 && output_ctu % COLUMNS == 0) begin
+      if (output_ctu == 16 * COLUMNS)
+        last_row_cycle[slot] = cycle;
+      turn = last_leave;
+      if (commit_cycle[slot][output_ctu] > turn)
+        turn = commit_cycle[slot][output_ctu];
+      row_cycle = row_fetch_cycle(slot, output_ctu / COLUMNS);
+      if (row_cycle < 0)
+        fail($sformatf("picture %0d CTU %0d sent before its co-located row was read", picture_number[slot], output_ctu));
+      if (latency_check && row_cycle > turn && !(output_ctu == 0 && (output_count == 0 ||
+          start_cycle[slot] + 20 > last_row_cycle[(output_count - 1) % SLOTS])))
+        fail($sformatf("row %0d of picture %0d arrived %0d clocks after the reader could start it: the fetch was not a row ahead",
+                       output_ctu / COLUMNS, picture_number[slot], row_cycle - turn));
+    end
+
     // Measure a concealed record's latency from its turn
     // The first row after a core reset is exempt, because the fetch waits for the writer's first
     // picture and so cannot have the row ready at the turn.
@@ -599,6 +635,10 @@ module alness_sib_tb;
       if (row_cycle < 0)
         fail($sformatf("concealed record of picture %0d CTU %0d sent before its co-located row was read",
                        picture_number[slot], output_ctu));
+
+      // Start the turn at the row's last beat, one clock early, so the bound stays an upper one
+      if (row_cycle > turn)
+        turn = row_cycle;
       if (last_ready_low <= turn && !(output_count == 0 && output_ctu < COLUMNS)) begin
         latency = int'(cycle - turn);
         latency_samples = latency_samples + 1;
@@ -714,6 +754,11 @@ module alness_sib_tb;
     end
   endfunction
 
+  // Name the configuration whose co-located picture holds an address
+  function automatic int config_of(input logic [31:0] address);
+    return int'((address - 32'h1000_0000) >> 20);
+  endfunction
+
   function automatic void check_read_address();
     bit known;
     known = 0;
@@ -724,6 +769,8 @@ module alness_sib_tb;
     if (!known)
       fail($sformatf("cr_araddr 0x%08x is outside the co-located picture of every valid bank", cr_araddr));
     read_burst_address.push_back(cr_araddr);
+    reads_of_config[config_of(cr_araddr)] = reads_of_config.exists(config_of(cr_araddr)) ?
+      reads_of_config[config_of(cr_araddr)] + 1 : 1;
   endfunction
 
   // Watch every port at each clock edge
@@ -831,7 +878,8 @@ module alness_sib_tb;
   typedef enum logic [1:0] {
     SEND_RECORD,
     SEND_IDLE,
-    SEND_WAIT_READER
+    SEND_WAIT_READER,
+    SEND_FLOW
   } command_kind_t;
 
   typedef struct packed {
@@ -874,6 +922,14 @@ module alness_sib_tb;
     command.kind = SEND_WAIT_READER;
     command.key = 32'(instance_number);
     command.ctu = 32'(ctu);
+    stream.push_back(command);
+  endfunction
+
+  // Expect the next records to be taken one a clock
+  function automatic void add_flow(input int records);
+    command_t command;
+    command.kind = SEND_FLOW;
+    command.key = 32'(records);
     stream.push_back(command);
   endfunction
 
@@ -998,6 +1054,9 @@ module alness_sib_tb;
   // edge, so that no ordering of processes within one edge can decide what the block samples.
   task automatic run_stream();
     command_t command;
+    int flow_left;
+    int edges;
+    flow_left = 0;
     stream_busy = 1;
     @(posedge clk);
     #1.0;
@@ -1008,6 +1067,8 @@ module alness_sib_tb;
         repeat (int'(command.key))
           @(posedge clk);
         #1.0;
+      end else if (command.kind == SEND_FLOW) begin
+        flow_left = int'(command.key);
       end else if (command.kind == SEND_WAIT_READER) begin
         ri_valid = 1'b0;
         while (!(output_count == int'(command.key) && output_ctu == command.ctu && output_area == 0))
@@ -1033,10 +1094,17 @@ module alness_sib_tb;
         ri_err = command.err;
         ri_data = key_data(command.key);
         ri_key = command.key;
+        edges = 0;
         do begin
           @(posedge clk);
           #1.0;
+          edges = edges + 1;
         end while (ri_taken != cycle);
+        if (flow_left > 0 && edges > 1)
+          fail($sformatf("ri_ready low for %0d clocks on picture %0d CTU %0d, with no skipped CTUs to commit, a free slot and the reader in the writer's picture",
+                         edges - 1, command.picture, command.ctu));
+        if (flow_left > 0)
+          flow_left = flow_left - 1;
       end
     end
     if (!stream_stop)
@@ -1070,9 +1138,20 @@ module alness_sib_tb;
         u_ring.read(request.address, data);
         ring_results[ring_completed] = data;
       end else begin
-        u_ring.write(request.address, request.data);
-        if (core_up && rst_n)
-          bank_model_write(request.address, request.data);
+        // Update the bank model at the edge that takes byte 11, before the block can use the
+        // write, so that a unit waiting for the bank never finds the model behind it
+        while (u_ring.busy)
+          @(posedge ring_clk);
+        fork
+          u_ring.write(request.address, request.data);
+          begin
+            wait (ring_in_valid);
+            repeat (12)
+              @(posedge ring_clk);
+            if (core_up && rst_n)
+              bank_model_write(request.address, request.data);
+          end
+        join
       end
       ring_completed = ring_completed + 1;
     end
@@ -1225,6 +1304,11 @@ module alness_sib_tb;
       @(posedge clk);
   endtask
 
+  function automatic logic [31:0] expected_status();
+    return {19'd0, !(writer_has_picture && storing), 2'd0, bank_valid[1], bank_valid[0], 3'd0,
+            drained_count > 0, drained_count > 0 ? last_drained_picture : 4'd0};
+  endfunction
+
   // Compare every counter with the bench's counts once the fetch is quiet
   task automatic check_counters();
     logic [15:0] addresses [$];
@@ -1238,9 +1322,7 @@ module alness_sib_tb;
                      errors, definite_errors, ambiguous_errors));
     addresses = '{REG_DISCARDED_RECORDS, REG_CONCEALED_REGIONS, REG_READ_ERRORS, REG_WRITE_ERRORS, REG_PICTURES, REG_STATUS};
     expected = '{32'(accepted_records - stored_records), 32'(concealed_regions), 32'(read_errors), 32'(write_errors),
-                 32'(pictures_sent),
-                 {19'd0, !(writer_has_picture && storing), 2'd0, bank_valid[1], bank_valid[0], 3'd0,
-                  drained_count > 0, drained_count > 0 ? last_drained_picture : 4'd0}};
+                 32'(pictures_sent), expected_status()};
     expect_registers(addresses, expected, "counters and STATUS");
     $display("bench: counters match: %0d errors, %0d discarded, %0d concealed regions, %0d read errors, %0d write errors, %0d pictures",
              errors, accepted_records - stored_records, concealed_regions, read_errors, write_errors, pictures_sent);
@@ -1335,7 +1417,10 @@ module alness_sib_tb;
     add_dependent(4, 12, 12);
     add_ctus(4, 13, 19, 1);
 
-    // Error in area 0, then resynchronize at the commit point
+    // Error in area 0 with the reader drained, then resynchronize at the commit point at one
+    // record a clock
+    add_wait_reader(0, 20);
+    add_flow(12);
     add_error(4, 20);
     add_ctus(4, 21, 29, 1);
 
@@ -1381,12 +1466,53 @@ module alness_sib_tb;
     check_counters();
   endtask
 
-  // Lost picture starts, a number that jumps by two, losses at a picture boundary
+  // Start a picture with a record taken a set number of clk edges after the first edge that
+  // follows byte 11 of a BANK_PICTURE write, so that the write crosses beside the release that
+  // the picture start causes
+  task automatic start_beside_bank_write(input int bank, input int picture, input int offset);
+    realtime byte_11_time;
+    realtime target_time;
+    realtime edge_time;
+    int edges_to_first;
+    add_ctus(picture, 500, 509, 1);
+    fork
+      reg_write(16'h0100 + 16'(bank) * 16'h0100, 32'h100 | 32'(picture[3:0]));
+    join_none
+
+    // Find the edge that samples byte 11 from the clock in which byte 0 is driven
+    wait (ring_in_valid);
+    byte_11_time = $realtime - 1.0 + 12.0 * 40.0;
+
+    // Let run_stream drive the first record one clk period before the target edge
+    forever begin
+      @(posedge clk);
+      edge_time = $realtime;
+      edges_to_first = int'($floor((byte_11_time - edge_time) / period_ns)) + 1;
+      if (edges_to_first + offset <= 1)
+        fail("picture start near a bank write: target edge already passed");
+      if (edges_to_first + offset == 2)
+        break;
+    end
+    target_time = edge_time + 2.0 * period_ns;
+    run_stream();
+    if (start_time < target_time - 0.5 || start_time > target_time + 0.5)
+      fail($sformatf("picture %0d started at %0.3f ns, expected %0.3f ns: the writer did not take its record at once",
+                     picture, start_time, target_time));
+    while (ring_completed < ring_issued)
+      @(posedge ring_clk);
+    expect_register(16'h0100 + 16'(bank) * 16'h0100, 32'h100 | 32'(picture[3:0]),
+                    $sformatf("BANK_PICTURE written %0d clk edges from the release of its bank", offset));
+    $display("bench: cycle %0d picture %0d started %0d clk edges from bank %0d's BANK_PICTURE write, which took effect",
+             cycle, picture, offset, bank);
+  endtask
+
+  // Lost picture starts, a number that jumps by two, losses at a picture boundary, a wrong
+  // next-picture guess and bank writes beside releases
   task automatic test_pictures();
     int pictures [$];
     int configs [$];
-    pictures = '{3, 4, 5, 7, 8};
-    configs = '{1, 2, 3, 4, 5};
+    pictures = '{3, 4, 5, 7, 8, 9, 10};
+    configs = '{1, 2, 3, 4, 5, 6, 7};
     program_bank(0, 3, 1);
     program_bank(1, 4, 2);
     fork
@@ -1425,9 +1551,46 @@ module alness_sib_tb;
     add_error(8, 0);
     add_wait_reader(4, 1);
     add_ctus(8, 3, 509, 1);
+    add_ctus(9, 0, 509, 1);
     run_stream();
 
-    wait_drained(5);
+    // Let the fetch guess picture 10 from bank 0 during picture 9's last row
+    wait_drained(6);
+    check_counters();
+    if (!reads_of_config.exists(7))
+      fail("the fetch did not load row 0 of picture 10 from the other valid bank during picture 9's last row");
+
+    // Jump to picture 11, which passes over bank 0's picture 10, and commit its bank late
+    add_ctus(11, 3, 509, 1);
+    fork
+      run_stream();
+    join_none
+    while (writer_count < 7)
+      @(posedge clk);
+    repeat (10)
+      @(posedge clk);
+    expect_register(REG_STATUS, expected_status(), "STATUS after picture 11 passed over bank 0's picture 10");
+    if (expected_status() & 32'h300)
+      fail("bench model kept a bank valid after picture 11 started");
+    $display("bench: cycle %0d STATUS shows bank 0 released by the start of picture 11", cycle);
+    program_bank(0, 11, 8);
+    program_bank(1, 12, 9);
+    while (stream_busy)
+      @(posedge clk);
+
+    // Write BANK_PICTURE beside the release of its bank from three neighbouring start edges, so
+    // that one of them meets the release in the same clock
+    repeat (100)
+      @(posedge clk);
+    start_beside_bank_write(1, 13, -1);
+    wait_drained(7);
+    program_bank(0, 14, 10);
+    start_beside_bank_write(0, 15, 0);
+    wait_drained(8);
+    program_bank(1, 0, 11);
+    start_beside_bank_write(1, 1, 1);
+
+    wait_drained(10);
     check_counters();
   endtask
 
@@ -1492,6 +1655,8 @@ module alness_sib_tb;
   task automatic test_core_reset();
     logic [31:0] data;
     longint limit;
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
     arready_percent = 70;
     rvalid_percent = 50;
     awready_percent = 70;
@@ -1555,6 +1720,31 @@ module alness_sib_tb;
     run_stream();
     wait_drained(1);
     check_counters();
+
+    // Pulse rst_n in test mode with clk stopped, so that only the asynchronous reset can clear
+    // the bank registers
+    reg_write(16'h0100, 32'h0000_0105);
+    reg_write(16'h0101, 32'h1234_5600);
+    expect_register(REG_STATUS, expected_status(), "STATUS with both banks valid");
+    @(negedge clk);
+    clock_stopped = 1;
+    #20.0;
+    test_mode = 1'b1;
+    #10.0;
+    rst_n = 1'b0;
+    #30.0;
+    rst_n = 1'b1;
+    #10.0;
+    model_reset();
+    clock_stopped = 0;
+    repeat (4)
+      @(posedge clk);
+    #1.0;
+    test_mode = 1'b0;
+    addresses = '{REG_STATUS, 16'h0100, 16'h0101, 16'h0200};
+    values = '{32'h0000_1000, 32'h0, 32'h0, 32'h0};
+    expect_registers(addresses, values, "core reset in test mode without a clk edge");
+    $display("bench: cycle %0d core reset in test mode cleared the banks without a clk edge", cycle);
   endtask
 
   // Ring writes cut by a ring reset at several points
@@ -1790,6 +1980,37 @@ module alness_sib_tb;
     bank_model_write(16'h0141, 32'h0000_0555);
     bank_model_write(16'h0142, 32'h0000_0666);
     bank_model_write(16'h0143, 32'h0000_0777);
+
+    // Slow clk to 2.5 MHz at byte 11 of an acknowledged write, so that a frame right behind it
+    // finds the crossing busy. The write must still be performed, and the second frame whole or
+    // not at all.
+    reg_read(16'h0145, previous);
+    u_ring.make_frame(bytes, NODE_ID, 8'h01, 16'h0144, 32'h0000_0888, 32'h0);
+    u_ring.make_frame(second, NODE_ID, 8'h01, 16'h0145, 32'h0000_0999, 32'h0);
+    foreach (second[i])
+      bytes.push_back(second[i]);
+    fork
+      u_ring.frame(bytes, back, back_count);
+      begin
+        wait (ring_in_valid);
+        #479.5;
+        period_ns = 400.0;
+        #2000.0;
+        period_ns = run_period_ns;
+      end
+    join
+    repeat (4)
+      @(posedge clk);
+    reg_read(16'h0144, data);
+    if (data != 32'h0000_0888)
+      fail($sformatf("write acknowledged at byte 11 and followed by a frame while clk was slow left 0x%08x, expected 0x888", data));
+    reg_read(16'h0145, data);
+    if (data != previous && data != 32'h0000_0999)
+      fail($sformatf("frame that met a busy crossing left 0x%08x, neither the old 0x%08x nor 0x999", data, previous));
+    bank_model_write(16'h0144, 32'h0000_0888);
+    bank_model_write(16'h0145, data);
+    $display("bench: cycle %0d write followed by a frame while clk was slow: second frame %s", cycle,
+             data == previous ? "not performed" : "performed");
     $display("bench: cycle %0d register access checks done", cycle);
 
     // Read a counter while it counts

@@ -33,6 +33,7 @@ module sib_tb_read_memory
   logic [31:0] address;
   bit ready_draw;
   bit valid_draw;
+  int clocks_after_last;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -42,6 +43,7 @@ module sib_tb_read_memory
       beat = 0;
       outstanding = 0;
       held_valid = 0;
+      clocks_after_last = 0;
       cr_arready <= 1'b0;
       cr_rvalid <= 1'b0;
       cr_rlast <= 1'b0;
@@ -70,6 +72,20 @@ module sib_tb_read_memory
         if (outstanding > 4)
           fail($sformatf("%0d read bursts outstanding, at most 4 allowed", outstanding));
       end
+
+      // Check the free clock after each last beat
+      // The block may drop cr_rready in the first or the second clock after the beat, since
+      // the rule does not say whether the clock of the beat's transfer counts.
+      if (clocks_after_last > 0) begin
+        if (!cr_rready)
+          clocks_after_last = 0;
+        else if (clocks_after_last == 2)
+          fail("cr_rready stayed high for two clocks after a burst's last beat");
+        else
+          clocks_after_last = clocks_after_last + 1;
+      end
+      if (cr_rvalid && cr_rready && cr_rlast)
+        clocks_after_last = 1;
 
       // Retire a beat
       if (cr_rvalid && cr_rready) begin
