@@ -194,12 +194,13 @@ clean-flow:
 # function checks of the sign-off command
 SIGNOFF_CONFIG := signoff/alness_sib.toml
 SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed database
 early: $(B)/3_1_global.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_1_global.odb -j 8
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_1_global.odb -j $(SIGNOFF_JOBS)
 
 # reference model and model check
 model-self-test:

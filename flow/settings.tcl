@@ -86,3 +86,40 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 set setup_margin_ns 0.1
 set max_repair_buffer_percent 20
+
+# scan stitching
+set scan_column_um 40.0
+set scan_port_buffer sg13g2_buf_2
+set tie_separation_um 5.0
+set tie_max_fanout 8
+
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter_um 60
+set cts_buffer_distance_um 200
+set sram_clock_buffer sg13g2_buf_16
+set sram_clock_step_um 500.0
+set sram_clock_inset_um 20.0
+set sram_channel_pitch_um 300.0
+set sram_clock_lead_ns 1.0
+set hold_margin_ns 0.05
+set max_hold_buffer_percent 10
+
+# global routing
+set min_clock_layer Metal3
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin_ns 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 20
+
+# detailed routing
+set route_end_iteration 64
+set antenna_route_rounds 2
+
+# fill and final views
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set signoff_period_ns 8.333
+set layout_image_width 1000
