@@ -9,6 +9,9 @@ with 5,409 scan flops.
 Result
 ------
 
+.. image:: placed-1.png
+
+
 ::
 
    placed timing at the slow corner, clk period 8.039 ns

@@ -11,6 +11,8 @@ The documents are in `doc/` (reStructuredText): the specification, the interface
 floorplan and clocking, the integration notes, verification, the model check and the design
 review. Run records are in `runs/`.
 
+![Placed layout: RB and VB in the west column, CB in the east column, MS at the spine's south end](runs/placed-1.png)
+
 ## Status
 
 The design is **not signed off**. The trial netlist is placed on the designed floorplan, and the
