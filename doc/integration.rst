@@ -59,3 +59,14 @@ Programming sequence
 Motion write-back of picture ``p`` becomes the co-located motion of later pictures. Give each
 picture's ``MOTION_BASE`` a region of 510 x 256 bytes that no bank still uses as
 ``COLOC_BASE``.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, 4 um wide, at a pitch of 75.6 um for each of
+``VDD`` and ``VSS``, running north to south over the whole core. TopMetal2 belongs to the chip.
+The chip's TopMetal2 straps of each net are taken to run east to west every 100 um, and the
+block is fed only where they cross its TopMetal1 straps. The static IR drop limit of 3% per rail
+is checked with those feed points, which ``scripts/feed_points.tcl`` writes into
+``signoff/alness_sib_feed.toml``. A wider TopMetal2 pitch at the chip moves the drop, and the
+chip's own drop adds to the block's.

@@ -1,4 +1,4 @@
-include = "signoff/alness_sib.limits.toml"
+include = ["signoff/alness_sib.limits.toml", "signoff/alness_sib_feed.toml"]
 design = "design.json"
 patience = 4
 
@@ -90,3 +90,34 @@ output_ns = [0.0, 4.4]
 name = "*rst_n"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
+
+# Scan chains are stitched after placement, and the scan ports stand in the RTL with their
+# outputs tied low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# Crossings between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "four-phase request and acknowledge, each through a sib_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.payload_address", "u_ring_node.payload_data", "u_ring_node.payload_write", "u_ring_node.commit", "u_ring_node.read_value"]
+reason = "held unchanged while the request or acknowledge that qualifies them is raised"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins released through sib_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins drive the flops directly and the tester holds them inactive while shifting"
