@@ -178,18 +178,34 @@ and finds row 0 of another picture in its row buffer, it asks the fetch to fetch
 fetch drops both row buffers and starts at row 0 of that picture. The model checks this path with
 a host that writes the bank of the picture after next.
 
-The picture-number window in the models is 2 of 4 numbers. With 16 numbers the block takes a
-number 1 to 7 behind the started picture (modulo 16) as passed, which allows up to six lost
-pictures in a row.
+The block releases a bank whose number lies strictly between the previous and the newly started
+picture (modulo 16). The message model uses a wider rule at its size of 4 numbers: a bank 1 or 2
+numbers behind the started picture that no unit uses. The model was not run again with the
+rule of the RTL, so that rule rests on the bench alone.
 
-Open points
------------
+Counterexamples as bench cases
+------------------------------
 
-- The turn of a concealed record starts at its CTU's commit, but a row's co-located entries can
-  only be fetched after the writer has started the picture. After a reset the first independent
-  start commits the CTUs before it as skipped at once, so their concealed records wait for the
-  first row fetch, far longer than 8 clocks. The same holds whenever a commit comes before its row
-  is fetched. The specification should start the turn no earlier than the clock in which the
-  row's co-located entries are complete, as the latency section already implies.
-- The specification should state the bank clearing and the window of passed picture numbers
-  above, and that the host writes banks in picture order.
+Each counterexample is a case of the top-level bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Bench case
+   * - VB half from ``ri_pic``
+     - ``test=pictures`` (jumps by two, including 9 to 11 with a resync at CTU 3)
+   * - Slot held from the first record
+     - ``test=errors`` (CTU 80 cut after area 2, then more than 16 stored CTUs)
+   * - Fetch choice at the end of the row
+     - ``test=pictures`` (bank committed for 10, stream jumps from 9 to 11)
+   * - Bank kept after its picture drains
+     - ``test=pictures`` (five pictures through two banks, ``STATUS`` checked)
+   * - Bank kept for a passed number
+     - ``test=pictures`` (bank for 10 released when 11 starts)
+   * - No commit bypass, writer first on VB
+     - ``test=skip`` (losses resolved while the reader is drained, latency at most 8)
+
+The turn of a concealed record starts no earlier than the clock after its row's last beat, as
+the specification states, because a row can only be fetched once the writer has started its
+picture.

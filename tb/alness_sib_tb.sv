@@ -1451,10 +1451,16 @@ module alness_sib_tb;
     add_span(4, 65, 0, 65, 50, 0);
     add_ctus(4, 68, 79, 1);
 
-    // Error in area 63
-    add_span(4, 80, 0, 80, 62, 0);
+    // Cut a CTU short inside its first region, so that its slot holds records under validity 0
+    // and must still be free when the writer comes back to it 16 CTUs later
+    add_span(4, 80, 0, 80, 2, 0);
     add_error(4, 80);
-    add_ctus(4, 81, 509, 1);
+    add_ctus(4, 81, 81, 1);
+
+    // Error in area 63
+    add_span(4, 82, 0, 82, 62, 0);
+    add_error(4, 82);
+    add_ctus(4, 83, 509, 1);
 
     // Records of a complete picture
     add_area(4, 509, 0, 1'b1, 3);
