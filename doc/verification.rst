@@ -74,6 +74,12 @@ resets, idle clocks, ring frames and records, failing if any control output is u
 reset. It found ``ro_conceal`` unknown for 65 clocks after the first picture started, from a
 validity word read before it was written, and passes since the reader loads zero there.
 
+``scripts/scan_shift.sh`` (``make scan-shift``) writes the netlist of the stitched or final
+database and simulates shift mode in Verilator, with cells from the kit's Liberty and a model of
+the clock gate. Every chain gets a random stream, then zeros and ones, and must return each bit
+exactly its length later. It is zero-delay and two-state, so shift timing rests on the ``shift``
+mode of static timing.
+
 The function checks ``--only mutants,coverage`` (run ``mut2``) caught 29 of 30 mutants over all
 modules and 20 of 20 in control logic, and covered 100% of lines and 99.06% of branches. The
 survivor is bit 21 of the 32-bit ``WRITE_ERRORS`` counter stuck at 0, which needs 2^21 error
