@@ -184,7 +184,7 @@ handoff: gds $(HANDOFF_CORNERS:%=$(HANDOFF)/alness_sib_%.lib) $(HANDOFF_MODES:%=
 
 # layout picture of the routed design
 $(B)/reports/layout.png: $(B)/6_final.odb flow/layout_image.tcl
-	$(call run,QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/layout_image.tcl,layout_image)
+	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl,layout_image)
 
 layout-picture: $(B)/reports/layout.png
 
@@ -221,3 +221,8 @@ bench-lanes2:
 ci: model-self-test x-check function bench-lanes2 flow-ci early
 
 FORCE:
+
+# scan shift simulation through every chain, on the final database or the latest stitched one
+.PHONY: scan-shift
+scan-shift:
+	bash scripts/scan_shift.sh

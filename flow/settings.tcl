@@ -108,8 +108,10 @@ set hold_margin_ns 0.05
 set max_hold_buffer_percent 10
 
 # global routing
+set min_route_layer Metal2
 set min_clock_layer Metal3
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 20
+set routing_adjustments {Metal2 0.5 Metal3 0.05 Metal4 0.15 Metal5 0.05}
 set route_setup_margin_ns 0.05
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5

@@ -1,0 +1,59 @@
+# Global routing
+source flow/open.tcl
+set ::clock_tree_built 1
+open_stage 4_2_repair
+set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# Reserve part of the lower layers for pin access and via landing
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, keeping the result when some overflow is left so that it can be read in the report
+file delete -force $build/reports/congestion_5_1_grt.rpt
+pin_access
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $build/reports/congestion_5_1_grt.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_slack 5_1_grt_before_repair
+
+# Count the cells of the routing grid that are left with overflow
+set overflow_cells 0
+if {[file exists $build/reports/congestion_5_1_grt.rpt]} {
+    set congestion [open $build/reports/congestion_5_1_grt.rpt]
+    set overflow_cells [regexp -all {violation type} [read $congestion]]
+    close $congestion
+}
+puts "GLOBAL ROUTE $overflow_cells routing cells with overflow"
+
+# Stop before detailed routing when overflow is left
+# The database is kept under another name for the congestion map, so that make does not take
+# it as a finished stage.
+if {$overflow_cells} {
+    write_db $build/5_1_grt_overflow.odb
+    error "global route left $overflow_cells routing cells with overflow, see $build/reports/congestion_5_1_grt.rpt"
+}
+
+# Repair timing on the routed estimate, scan enable free for hold as at the tree
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin_ns -max_buffer_percent $max_repair_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $max_hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_5_1_grt_repair.rpt
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair antennas with diodes
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas -report_file $build/reports/antennas_5_1_grt.rpt
+global_connect
+
+# Report the routed estimate
+estimate_parasitics -global_routing
+report_clock_tree 5_1_grt
+report_slack 5_1_grt
+
+save_stage 5_1_grt
