@@ -134,3 +134,24 @@ Second review
      - The fetch keeps four bursts outstanding, and the fabric's latency and bandwidth are stated
        in :doc:`integration`.
      - ``test=stress,seed=5`` (80-clock read latency)
+
+Found by runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - About 320 nets leave each RB channel and 285 each CB channel, against about 360
+       horizontal tracks in an 80 um channel of which the SRAM nets take 280. Global routing
+       overflows at the channel mouths and detours over the SRAMs.
+     - high
+     - Open. Wider RB and CB channels, taking height from the north band and from the space
+       below the CB column, which changes the plan's floorplan and needs this review first.
+     - Run route-1 in ``runs/``

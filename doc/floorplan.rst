@@ -109,6 +109,19 @@ lead buys most of the 1.09 ns of ``A_DIN`` hold at the slow corner and helps the
 (``sib_clock_gate``) sit on the scaling lanes, the fetch data path, the motion drain and each
 configuration register.
 
+The first routing run (route-1 in ``runs/``) built the tree with the SRAM clock pins 1.01 to
+1.51 ns ahead of the register mean at the slow corner, a register skew of 0.49 ns and 143 hold
+buffers. Its global routing overflowed at the mouths of the 80 um RB and CB channels, so the
+channel width above is not final.
+
+Scan
+----
+
+Eight chains are stitched by location after global placement. Chains 0 to 6 run on ``clk`` with
+761 or 762 flops each, and chain 7 on ``ring_clk`` with 81. No chain crosses a domain, and each
+synchronizer's first stage is followed in its chain by its second, so no chain ends on a first
+stage. ``scripts/check_scan.tcl`` checks these rules on the stitched database.
+
 Timing budgets
 --------------
 

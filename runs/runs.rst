@@ -38,3 +38,23 @@ parasitics and ideal clocks.
      - not routed
      - 561,898
      - :doc:`placed-1`
+   * - route-1
+     - Clock tree
+     - 8.039
+     - -0.058
+     - -0.058
+     - +0.064 slow, +0.041 fast
+     - not routed
+     - not routed
+     - not measured
+     - :doc:`route-1`
+   * - route-1
+     - Global routing (stopped)
+     - 8.039
+     - -7.88 (detours)
+     - not read
+     - not read
+     - 8,389
+     - not routed
+     - not measured
+     - :doc:`route-1`
