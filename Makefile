@@ -16,7 +16,7 @@ YOSYS := yosys -q
 
 .PHONY: all synth floorplan place flow-ci check-floorplan check-placed check-constraints placed-timing clean-flow FORCE
 .PHONY: check-scan cts route final gds handoff layout-picture
-.PHONY: ci function early model model-self-test x-check bench-lanes2
+.PHONY: ci function early model model-self-test x-check bench-lanes2 signoff
 
 all: place placed-timing check-placed check-scan handoff layout-picture
 
@@ -216,6 +216,10 @@ x-check:
 # the bench's rate and latency runs with two scaling lanes
 bench-lanes2:
 	bash scripts/bench_lanes2.sh
+
+# the whole sign-off: flow to the hand-off views, the sign-off command and the own checks
+signoff: handoff layout-picture scan-shift x-check bench-lanes2
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # everything that CI runs
 ci: model-self-test x-check function bench-lanes2 flow-ci early
