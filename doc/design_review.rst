@@ -1,8 +1,8 @@
 Alness-SIB design review
 ========================
 
-The plan was reviewed twice before design work, from the requirements and the plan alone. Each
-finding below was worked through a concrete failing case. The table gives the case, its severity,
+Two rounds of findings against the plan came before design work, each from the requirements and
+the plan alone, and each worked through a concrete failing case. The table gives the case, its severity,
 the fix now in :doc:`specification`, and the bench run or flow run that covers it. Bench runs are
 named as ``signoff`` names them (their plusargs).
 

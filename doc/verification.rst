@@ -1,7 +1,7 @@
 Alness-SIB verification
 =======================
 
-The block is verified by a self-checking top-level testbench, a Python reference model, two
+The block is checked by a self-checking top-level testbench, a Python reference model, two
 Murphi models, and the sign-off command ``signoff`` with its configuration in
 ``signoff/alness_sib.toml``. This page lists what each of them runs.
 

@@ -117,7 +117,7 @@ var
   g_committed: array [Bit] of array [Ctu] of boolean;
   g_word: array [Bit] of array [Ctu] of Word;
 
--- Helpers
+-- Functions
 
 function RegionBit(word: Word; region: Region): Bit;
 begin
