@@ -153,5 +153,6 @@ Found by runs
        overflows at the channel mouths and detours over the SRAMs.
      - high
      - Open. Wider RB and CB channels, taking height from the north band and from the space
-       below the CB column, which changes the plan's floorplan and needs this review first.
-     - Run route-1 in ``runs/``
+       below the CB column, which changes the plan's floorplan and needs this review first. A
+       trial with 130 um channels and a 120 um north band left 2 overflow instead of 8,389.
+     - Runs route-1 and exp-1 in ``runs/``

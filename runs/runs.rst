@@ -58,3 +58,13 @@ parasitics and ideal clocks.
      - not routed
      - not measured
      - :doc:`route-1`
+   * - exp-1
+     - Global routing (trial floorplan)
+     - 8.039
+     - -4.607 (estimate)
+     - -1523.3 (estimate)
+     - +0.181 slow, +0.043 fast after the tree
+     - 2
+     - not routed
+     - not measured
+     - :doc:`exp-1`

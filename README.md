@@ -24,7 +24,8 @@ clock tree on the designed floorplan.
 
 Open: global routing overflows at the mouths of the 80 um channels between the RB strips and
 between the CB strips (run route-1, finding F-1 of the design review). The floorplan needs wider
-channels, which changes the plan and needs its review. Detailed routing, GDS, the hand-off
+channels, which changes the plan and needs its review. A trial with 130 um channels (run exp-1)
+left 2 overflow, but its estimated setup at global routing is -4.6 ns and not yet explained. Detailed routing, GDS, the hand-off
 views, the whole sign-off run and the 124.4 MHz ECO follow from that. `signoff/pending` lists
 every check that the first whole run cannot pass yet.
 
