@@ -152,7 +152,23 @@ Found by runs
        horizontal tracks in an 80 um channel of which the SRAM nets take 280. Global routing
        overflows at the channel mouths and detours over the SRAMs.
      - high
-     - Open. Wider RB and CB channels, taking height from the north band and from the space
-       below the CB column, which changes the plan's floorplan and needs this review first. A
-       trial with 130 um channels and a 120 um north band left 2 overflow instead of 8,389.
-     - Runs route-1 and exp-1 in ``runs/``
+     - The RB and CB channels are 130 um wide, with the height taken from the north band (120
+       um instead of 200 um) and from the space below the CB column. The VB and MS channels
+       stay at 80 um or more. The core keeps the size that 53% utilization gives.
+     - Runs route-1, exp-1 and route-3 in ``runs/``, and the floorplan check
+       (``scripts/check_floorplan.tcl``) of every channel width
+   * - F-2
+     - With the wider channels the placer filled them with writer, reader and fetch logic. A
+       cell in a channel reaches the spine or another channel only round the macro column, so
+       exp-1 routed 334 um nets with 0.25 pF and estimated -4.6 ns at global routing. Blocking
+       the channels pushed that logic into the corners beside the MS pair, whose only way to
+       the spine was two passages of 70 um between MS and the columns, and global routing
+       overflowed 7,746 times over the nearest SRAMs (route-2).
+     - high
+     - Each channel keeps five rows along each pin edge for its SRAMs' cells, and the rest is
+       blocked. The MS banks move from the south end of the spine into the two south corners
+       under the columns, pins up, each facing a 198 um channel that opens onto the spine. VB
+       moves from below RB to the south end of the spine, where it leaves 217 um on each side.
+       No corner is left that reaches the spine only through a narrow passage.
+     - Runs route-2 and route-3 in ``runs/``, and the floorplan check of the channels and their
+       mouths

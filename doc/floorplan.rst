@@ -47,9 +47,12 @@ the site grid, the core is 2,492.16 x 1,561.14 um and the die, with a 15 um marg
 Macro placement
 ---------------
 
-A *facing pair* is two strips whose pin edges face one 80 um channel, 462.7 um in all. The
-channel holds the ``A_DOUT`` capture flops, the hold cells and the drivers of the SRAM inputs,
-and opens onto the spine. Back-to-back strips stand 15 um apart (16.6 um after snapping to rows).
+A *facing pair* is two strips whose pin edges face one channel. Five rows along each pin edge
+hold the ``A_DOUT`` capture flops, the hold cells and the drivers of the SRAM inputs, and the
+rest of the channel is blocked for placement, so the channel carries wires to the spine and no
+other logic. A cell of other logic in a channel would reach the rest of the block only round the
+macro column, since Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs east to west.
+Back-to-back strips stand 15 um apart (16.6 um after snapping to rows).
 
 .. list-table::
    :header-rows: 1
@@ -59,28 +62,33 @@ and opens onto the spine. Back-to-back strips stand 15 um apart (16.6 um after s
      - Instances
      - Orientation
    * - RB, records
-     - West column, two facing pairs from y = 431 to 1,374 um
+     - West column, two facing pairs with 130 um channels, from y = 404 to 1,454 um
      - ``u_record_buffer.u_bank_0`` to ``3``
      - R0 (pins down) above each channel, MX (pins up) below it
-   * - VB, validity
-     - Below RB, a 2 x 2 cluster around one channel
-     - ``u_validity.u_bank_0`` to ``3``
-     - R0 and MX
    * - CB, row buffers
      - East column, two facing pairs, level with RB
      - ``u_fetch.u_bank_0`` to ``3``
      - R0 and MX
    * - MS, motion staging
-     - South end of the spine, one facing pair with its channel open east and west
-     - ``u_motion_writer.u_bank_0`` and ``1``
-     - MX and R0
+     - South-west and south-east corners under the columns, each facing a 198 um channel below
+       the column that opens onto the spine
+     - ``u_motion_writer.u_bank_0`` (west) and ``1`` (east)
+     - MX (pins up)
+   * - VB, validity
+     - South end of the spine, a 2 x 2 cluster around one 80 um channel open east and west
+     - ``u_validity.u_bank_0`` to ``3``
+     - R0 above the channel, MX below it
 
 The spine between the columns is 923 um wide and holds the writer, reader, concealment and fetch
-logic. The band of 202 um above the columns holds the port registers. A column of three pairs
-would be 1,418 um tall and would not fit under the band, which is why MS sits in the spine. Soft
-placement blockages 30 um deep cover the mouths of the seven channels, so the placer leaves room
-for the wires that leave them. The macro placement script finds every macro by its master and
-instance name.
+logic. VB leaves 217 um on each side of it at the spine's south end. The band of 120 um above
+the columns holds the port registers. The plan put MS at the south end of the spine and VB
+below RB, with 80 um channels and a 200 um band. Routing showed that 80 um RB and CB channels
+overflow at their mouths, and that MS in the spine leaves the two south corners only 70 um
+passages to the spine (F-1 and F-2 in :doc:`design_review`), so the columns take 130 um channels
+and the south end changed as above. The core keeps its size. Soft placement blockages 30 um
+deep cover the mouths of the seven channels (eight mouths), so the placer leaves room for the
+wires that leave them. The macro placement script finds every macro by its master and instance
+name.
 
 Pins
 ----
@@ -111,8 +119,8 @@ configuration register.
 
 The first routing run (route-1 in ``runs/``) built the tree with the SRAM clock pins 1.01 to
 1.51 ns ahead of the register mean at the slow corner, a register skew of 0.49 ns and 143 hold
-buffers. Its global routing overflowed at the mouths of the 80 um RB and CB channels, so the
-channel width above is not final.
+buffers. Its global routing overflowed at the mouths of the 80 um RB and CB channels, which led
+to the floorplan above.
 
 Scan
 ----

@@ -42,7 +42,7 @@ set groups [dict create]
 foreach pin $sram_pins {
     lassign [$pin getAvgXY] found x y
     set unit [lindex [split [[$pin getInst] getName] .] 0]
-    set key "$unit [expr {int([ord::dbu_to_microns $y] / $sram_channel_pitch_um)}]"
+    set key "$unit [expr {int([ord::dbu_to_microns $y] / $sram_channel_pitch_um)}] [expr {int([ord::dbu_to_microns $x] / $sram_channel_pitch_um)}]"
     dict lappend groups $key [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin]
 }
 
@@ -69,7 +69,7 @@ set count 0
 dict for {key pins} $groups {
     lassign [dict get $centres $key] x y
     set net $root_net
-    set name sram_clock_[string map {u_ {}} [lindex $key 0]]_[lindex $key 1]
+    set name sram_clock_[string map {u_ {}} [lindex $key 0]]_[lindex $key 1]_[lindex $key 2]
     for {set step 1} {$step <= $steps} {incr step} {
         set fraction [expr {double($step) / $steps}]
         set net [clock_buffer ${name}_$step $sram_clock_buffer \

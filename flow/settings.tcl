@@ -40,13 +40,15 @@ set track_pitch_x_um 0.48
 set track_pitch_y_um 0.42
 
 # macro placement
-set channel_um 80.0
+set channel_um 130.0
+set narrow_channel_um 80.0
 set back_to_back_um 15.0
-set north_band_um 200.0
+set north_band_um 120.0
 set spine_clearance_um 60.0
 set macro_keepout_um 4.0
 set min_row_um 20.0
 set mouth_depth_um 30.0
+set channel_pin_rows 5
 set legal_orientations {R0 MX MY R180}
 
 # pin placement
@@ -90,8 +92,8 @@ set max_repair_buffer_percent 20
 # scan stitching
 set scan_column_um 40.0
 set scan_port_buffer sg13g2_buf_2
-set tie_separation_um 5.0
 set tie_max_fanout 8
+set tie_span_um 25.0
 
 # clock tree
 set cts_root_buffer sg13g2_buf_16

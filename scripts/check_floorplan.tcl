@@ -82,30 +82,39 @@ foreach inst $macros {
     }
 }
 
-# Check that each macro's pin edge faces a channel and a partner whose pins face back
+# Check that each macro's pin edge faces a channel of the planned width
+# The channel runs from the pin edge to the next macro across the macro's width, or to the core.
 proc pin_edge {inst} {
     return [expr {[$inst getOrient] in {R0 MY} ? "south" : "north"}]
 }
 set channels {}
 foreach inst $macros {
     set box [$inst getBBox]
-    set partner ""
-    foreach other $macros {
-        set o [$other getBBox]
-        if {[$o xMin] != [$box xMin] || [$o xMax] != [$box xMax]} continue
-        if {[pin_edge $inst] eq "south" && [pin_edge $other] eq "north"} {
-            set gap [um [expr {[$box yMin] - [$o yMax]}]]
-            set channel [list [$o xMin] [$o yMax] [$o xMax] [$box yMin]]
-        } elseif {[pin_edge $inst] eq "north" && [pin_edge $other] eq "south"} {
-            set gap [um [expr {[$o yMin] - [$box yMax]}]]
-            set channel [list [$o xMin] [$box yMax] [$o xMax] [$o yMin]]
-        } else continue
-        if {$gap >= $channel_um && $gap < $channel_um + $row_height_um} {
-            set partner $other
-            if {$channel ni $channels} { lappend channels $channel }
+    set wide [expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
+    set needed [expr {$wide ? $channel_um : $narrow_channel_um}]
+    if {[pin_edge $inst] eq "south"} {
+        set far [$core yMin]
+        foreach other $macros {
+            set o [$other getBBox]
+            if {[$o xMin] < [$box xMax] && [$box xMin] < [$o xMax] && [$o yMax] <= [$box yMin]} { set far [expr {max($far, [$o yMax])}] }
         }
+        set channel [list [$box xMin] $far [$box xMax] [$box yMin]]
+    } else {
+        set far [$core yMax]
+        foreach other $macros {
+            set o [$other getBBox]
+            if {[$o xMin] < [$box xMax] && [$box xMin] < [$o xMax] && [$o yMin] >= [$box yMax]} { set far [expr {min($far, [$o yMin])}] }
+        }
+        set channel [list [$box xMin] [$box yMax] [$box xMax] $far]
     }
-    if {$partner eq ""} { fail "[$inst getName] has no partner across an $channel_um um channel on its [pin_edge $inst] pin edge" }
+    set gap [um [expr {[lindex $channel 3] - [lindex $channel 1]}]]
+    if {$gap < $needed} {
+        fail "[$inst getName] has [format %.1f $gap] um on its [pin_edge $inst] pin edge, under the $needed um channel"
+    } elseif {[lindex $channel 1] == [$core yMin] || [lindex $channel 3] == [$core yMax]} {
+        fail "[$inst getName] faces the core edge with its pins"
+    } elseif {$channel ni $channels} {
+        lappend channels $channel
+    }
 }
 
 # Merge channels side by side in one cluster
@@ -121,8 +130,8 @@ foreach channel [lsort -integer -index 0 $channels] {
     }
 }
 set channels $merged
-puts "CHECK [llength $channels] channels between facing macros"
-if {[llength $channels] != 6} { fail "[llength $channels] channels, not 6" } else { pass "6 channels with facing pin edges" }
+puts "CHECK [llength $channels] channels in front of macro pin edges"
+if {[llength $channels] != 7} { fail "[llength $channels] channels, not 7" } else { pass "7 channels in front of the pin edges" }
 
 # Check a soft blockage at each channel mouth that opens onto placement area
 set soft {}
@@ -141,7 +150,7 @@ foreach channel $channels {
     incr open_mouths $open
     if {$mouths < $open} { fail "channel at [um $x1] [um $y1] has $mouths soft blockages for $open mouths" }
 }
-if {$open_mouths != 7} { fail "$open_mouths channel mouths, not 7" } else { pass "soft blockages at the 7 channel mouths" }
+if {$open_mouths != 8} { fail "$open_mouths channel mouths, not 8" } else { pass "soft blockages at the 8 channel mouths" }
 
 # Check the keep-out around each macro, in the rows and, once legalized, in the cells
 set keepout [ord::microns_to_dbu $macro_keepout_um]
