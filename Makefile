@@ -118,7 +118,7 @@ flow-ci: check-constraints check-floorplan
 
 # scan chains, stitched by location on the placed design
 $(STAMPS)/scan_stitch: FORCE $(B)/3_3_detail.odb
-	$(call stamp,flow/scan_stitch.tcl $(COMMON) $(B)/3_3_detail.odb)
+	$(call stamp,flow/scan_stitch.tcl flow/tie_cells.tcl $(COMMON) $(B)/3_3_detail.odb)
 $(B)/3_4_stitch.odb: $(STAMPS)/scan_stitch
 	$(call run,$(OPENROAD) flow/scan_stitch.tcl,scan_stitch)
 
@@ -183,10 +183,10 @@ $(HANDOFF)/alness_sib_%.sdc: $(B)/6_final.odb flow/handoff_mode.tcl
 handoff: gds $(HANDOFF_CORNERS:%=$(HANDOFF)/alness_sib_%.lib) $(HANDOFF_MODES:%=$(HANDOFF)/alness_sib_%.sdc)
 
 # layout picture of the routed design
-$(B)/reports/layout.png: $(B)/6_final.odb flow/layout_image.tcl
+$(B)/reports/layout_6_final.png: $(B)/6_final.odb flow/layout_image.tcl
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl,layout_image)
 
-layout-picture: $(B)/reports/layout.png
+layout-picture: $(B)/reports/layout_6_final.png
 
 clean-flow:
 	rm -rf $(B)

@@ -162,10 +162,12 @@ set lengths [lmap chain [lrange $chains 0 end-1] {llength [lindex $chain 1]}]
 puts "SCAN core chain lengths $lengths"
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} { error "core chains differ in length" }
 
-# Give each group of constant pins a tie cell of its own
+# Give each group of nearby constant pins a tie cell of its own
 # Synthesis maps every constant to one tie cell, whose nets reach thousands of pins across the die.
-repair_tie_fanout -separation $tie_separation_um -max_fanout $tie_max_fanout sg13g2_tiehi/L_HI
-repair_tie_fanout -separation $tie_separation_um -max_fanout $tie_max_fanout sg13g2_tielo/L_LO
+source flow/tie_cells.tcl
+set high_loads [split_tie_nets sg13g2_tiehi L_HI tie_hi]
+set low_loads [split_tie_nets sg13g2_tielo L_LO tie_lo]
+report_tie_nets $high_loads $low_loads
 
 # Repair the scan enable and the new loads with the enable left free
 # Case analysis holds scan_en in the functional constraints, which would leave its net of
