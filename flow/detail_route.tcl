@@ -6,8 +6,8 @@ if {![grt::have_routes]} { error "no global routes in 5_1_grt" }
 set_propagated_clock [all_clocks]
 
 # Route on the signal layers
-set route_args [list -bottom_routing_layer $min_route_layer -top_routing_layer $max_signal_layer \
-    -droute_end_iter $route_end_iteration -output_drc $build/reports/drc_5_2_route.rpt -verbose 1]
+set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set route_args [list -droute_end_iter $route_end_iteration -output_drc $build/reports/drc_5_2_route.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Repair antennas left by the router and route again

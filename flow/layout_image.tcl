@@ -1,7 +1,8 @@
 # Layout picture
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
-read_db $build/6_final.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "6_final"}]
+read_db $build/$stage.odb
 
 # Show cells, macros and signal wiring, without fill or the supply grid
 set view {
@@ -18,4 +19,4 @@ set view {
 }
 
 # Render it offscreen in the GUI's event loop
-gui::show [string map [list WIDTH $layout_image_width PATH $build/reports/layout.png] $view] false
+gui::show [string map [list WIDTH $layout_image_width PATH $build/reports/layout_$stage.png] $view] false
