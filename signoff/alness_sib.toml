@@ -121,3 +121,11 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset pins drive the flops directly and the tester holds them inactive while shifting"
+
+# Tied fields of the AXI4 address channels
+[[allow]]
+what = "constant_output"
+names = ["cr_araddr[0]", "cr_araddr[1]", "cr_araddr[2]", "cr_araddr[3]", "cr_araddr[4]", "cr_araddr[5]", "cr_araddr[6]", "cr_araddr[7]",
+         "mw_awaddr[0]", "mw_awaddr[1]", "mw_awaddr[2]", "mw_awaddr[3]", "mw_awaddr[4]", "mw_awaddr[5]", "mw_awaddr[6]", "mw_awaddr[7]",
+         "cr_arlen", "mw_awlen"]
+reason = "every burst is 16 beats of 16 bytes at an address aligned to 256 bytes (Specification, sections Fetch and Motion writer), so the low address byte is 0 and the burst length field is 15"
