@@ -67,7 +67,8 @@ First review
      - The east column with three facing pairs is 1,418 um tall under a 200 um band, in a core
        1,594 um high.
      - high
-     - MS moves to the south end of the spine, and each column holds two pairs.
+     - MS moves to the south end of the spine, and each column holds two pairs. F-2 below
+       later moves MS into the two south corners under the columns.
      - Floorplan check in ``make flow-ci``, global route overflow at the channel mouths
    * - DR-9
      - A base repaired at 8.333 ns leaves lane stages up to 294 ps short at 8.039 ns, which the
