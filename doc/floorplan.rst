@@ -30,19 +30,21 @@ move it.
      - 396,571
 
 Both settings keep one concealed record a clock. ``LANES`` = 4 is the nearer to the planned
-30,000 cells and stays. After the bank release change the flow's synthesis gives 24,159 cells
-(443,361 um2) without buffers and ties, which sizes the core below.
+30,000 cells and stays. After the bank release change the flow's synthesis gives 24,602 cells,
+24,560 of them without buffers and ties, in 443,938 um2 (run route-3), which sizes the core
+below.
 
 The core follows from 53% starting utilization (cells and macros over the core) at 1.6:1:
 
 .. math::
 
-   A_{core} = \frac{443{,}361 + 1{,}613{,}532}{0.53} = 3{,}880{,}932\ \mathrm{um^2},
-   \qquad W = \sqrt{1.6\,A_{core}} = 2{,}491.9\ \mathrm{um},\ H = 1{,}557.4\ \mathrm{um}
+   A_{core} = \frac{443{,}938 + 1{,}613{,}532}{0.53} = 3{,}882{,}020\ \mathrm{um^2},
+   \qquad W = \sqrt{1.6\,A_{core}} = 2{,}492.2\ \mathrm{um},\ H = 1{,}557.6\ \mathrm{um}
 
-The macro columns and the spine need 2,473 x 1,473 um, so the core keeps that size. Snapped to
-the site grid, the core is 2,492.16 x 1,561.14 um and the die, with a 15 um margin, is 2,522.88 x
-1,591.38 um (4.015 mm2), long edge north.
+The macro columns and the spine need 2,473.4 x 1,542.9 um, so the core keeps that size. Snapped
+to the site grid, the core is 2,492.64 x 1,561.14 um (3.891 mm2) and the die, with a 15 um margin,
+is 2,523.36 x 1,591.38 um (4.016 mm2), long edge north. These are the figures of the floorplan
+stage (``FLOORPLAN`` lines of its log) and of the sign-off run's placement check in route-3.
 
 Macro placement
 ---------------

@@ -68,3 +68,33 @@ parasitics and ideal clocks.
      - not routed
      - not measured
      - :doc:`exp-1`
+   * - route-2
+     - Global routing (stopped)
+     - 8.039
+     - not read
+     - not read
+     - not read
+     - 7,746
+     - not routed
+     - not measured
+     - :doc:`route-2`
+   * - exp-2
+     - Global routing (trial, legalization stopped)
+     - 8.039
+     - -0.366 (after the tree)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not measured
+     - :doc:`exp-2`
+   * - route-3
+     - GDS and whole sign-off run
+     - 8.333 (sign-off)
+     - -1.740
+     - -6.676
+     - +0.091 slow, -0.015 fast
+     - 0
+     - 0
+     - 668,933
+     - :doc:`route-3`
