@@ -15,14 +15,14 @@ OPENROAD := openroad -no_init -exit
 YOSYS := yosys -q
 
 .PHONY: all synth floorplan place flow-ci check-floorplan check-placed check-constraints placed-timing clean-flow FORCE
-.PHONY: check-scan cts route final gds handoff layout-picture
+.PHONY: check-scan check-clock cts route final gds handoff layout-picture
 .PHONY: ci function early model model-self-test x-check bench-lanes2 signoff
 
-all: place placed-timing check-placed check-scan handoff layout-picture
+all: place placed-timing check-placed check-scan handoff layout-picture check-clock
 
 # Rewrite a stage's stamp only when the content of its inputs changes
 define stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(dir $@)
 	@sha256sum $(1) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $(notdir $@) changed"; fi
 endef
@@ -145,7 +145,7 @@ $(B)/5_1_grt.odb: $(STAMPS)/global_route
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
 
 $(STAMPS)/detail_route: FORCE $(B)/5_1_grt.odb
-	$(call stamp,flow/detail_route.tcl $(COMMON) $(B)/5_1_grt.odb)
+	$(call stamp,flow/detail_route.tcl flow/post_route.tcl flow/extract.tcl $(COMMON) $(B)/5_1_grt.odb)
 $(B)/5_2_route.odb: $(STAMPS)/detail_route
 	$(call run,$(OPENROAD) flow/detail_route.tcl,detail_route)
 
@@ -154,16 +154,20 @@ route: $(B)/5_2_route.odb
 # fill, final database and its check
 $(STAMPS)/fill: FORCE $(B)/5_2_route.odb
 	$(call stamp,flow/fill.tcl $(COMMON) $(B)/5_2_route.odb)
-$(B)/5_3_fill.odb: $(STAMPS)/fill
+$(B)/5_4_fill.odb: $(STAMPS)/fill
 	$(call run,$(OPENROAD) flow/fill.tcl,fill)
 
-$(STAMPS)/final: FORCE $(B)/5_3_fill.odb
-	$(call stamp,flow/final.tcl $(COMMON) $(B)/5_3_fill.odb)
+$(STAMPS)/final: FORCE $(B)/5_4_fill.odb
+	$(call stamp,flow/final.tcl flow/post_route.tcl $(COMMON) $(B)/5_4_fill.odb)
 $(B)/6_final.odb: $(STAMPS)/final
 	$(call run,$(OPENROAD) flow/final.tcl,final)
 	$(call run,CHECK_DB=$(B)/6_final.odb $(OPENROAD) scripts/check_scan.tcl,check_scan_final)
 
 final: $(B)/6_final.odb
+
+# clock tree check on the final database: SRAM clock lead, register skew and insertion delay
+check-clock: $(B)/6_final.odb scripts/check_clock.tcl
+	$(call run,CHECK_DB=$(B)/6_final.odb $(OPENROAD) scripts/check_clock.tcl,check_clock)
 
 # GDS streamed by KLayout from the final DEF
 $(B)/6_final.gds: $(B)/6_final.odb flow/stream_gds.py
@@ -218,7 +222,7 @@ bench-lanes2:
 	bash scripts/bench_lanes2.sh
 
 # the whole sign-off: flow to the hand-off views, the sign-off command and the own checks
-signoff: handoff layout-picture scan-shift x-check bench-lanes2
+signoff: handoff layout-picture check-clock scan-shift x-check bench-lanes2
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # everything that CI runs
@@ -230,3 +234,50 @@ FORCE:
 .PHONY: scan-shift
 scan-shift:
 	bash scripts/scan_shift.sh
+
+# timing ECO to 124.4 MHz on the routed base, one script per round
+ECO := build/eco
+ECO_ROUNDS := 1
+ECO_OPENROAD := FLOW_BUILD=$(ECO) $(OPENROAD)
+.PHONY: eco eco-signoff
+
+# Run one ECO step with its log and run time
+define eco_run
+	@mkdir -p $(ECO)/logs
+	@echo "running eco $(2)"
+	@start=$$(date +%s); \
+	if ! $(1) > $(ECO)/logs/$(2).log 2>&1; then tail -30 $(ECO)/logs/$(2).log; echo "eco $(2) failed, see $(ECO)/logs/$(2).log"; exit 1; fi; \
+	echo "eco $(2) $$(( $$(date +%s) - start )) s" | tee $(ECO)/logs/$(2).time
+endef
+
+ECO_COMMON := eco/eco.tcl flow/post_route.tcl flow/extract.tcl $(COMMON)
+ECO_STAMPS := $(ECO)/stamps
+$(ECO_STAMPS)/base: FORCE $(B)/6_final.odb
+	$(call stamp,eco/base.tcl $(ECO_COMMON) $(B)/6_final.odb)
+$(ECO)/base.odb: $(ECO_STAMPS)/base
+	@mkdir -p $(ECO)
+	cp $(B)/6_final.odb $@
+	$(call eco_run,$(ECO_OPENROAD) eco/base.tcl,base)
+
+$(ECO_STAMPS)/round_%: FORCE $(ECO)/base.odb
+	$(call stamp,eco/round_$*.tcl $(ECO_COMMON) $(ECO)/base.odb $(if $(filter-out 1,$*),$(ECO)/round_$(shell echo $$(($* - 1))).odb))
+$(ECO)/round_%.odb: $(ECO_STAMPS)/round_%
+	$(call eco_run,$(ECO_OPENROAD) eco/round_$*.tcl,round_$*)
+
+$(ECO_STAMPS)/final: FORCE $(ECO)/round_$(lastword $(ECO_ROUNDS)).odb
+	$(call stamp,eco/final.tcl $(ECO_COMMON) $(ECO)/round_$(lastword $(ECO_ROUNDS)).odb)
+$(ECO)/6_final.odb: $(ECO_STAMPS)/final
+	$(call eco_run,ECO_ROUNDS="$(ECO_ROUNDS)" $(ECO_OPENROAD) eco/final.tcl,final)
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb flow/stream_gds.py
+	$(call eco_run,FLOW_BUILD=$(ECO) $(PYTHON_EXE) flow/stream_gds.py,stream_gds)
+
+eco: $(ECO)/6_final.gds
+
+# The revision's design description: design.json with the ECO target period
+$(ECO)/alness_sib_eco.json: design.json
+	@mkdir -p $(ECO)
+	python3 -c "import json, sys; d = json.load(open('design.json')); d['clocks'][0]['target_ns'] = $(REPAIR_PERIOD); json.dump(d, sys.stdout, indent=2)" > $@
+
+eco-signoff: eco $(ECO)/alness_sib_eco.json
+	signoff run signoff/alness_sib_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco

@@ -9,4 +9,4 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage 5_3_fill
+save_stage 5_4_fill

@@ -1,7 +1,6 @@
 # Final database, reports and layout views
-source flow/open.tcl
-set ::clock_tree_built 1
-open_stage 5_3_fill
+source flow/post_route.tcl
+open_routed 5_4_fill $repair_period_ns
 set block [ord::get_db_block]
 set handoff $build/handoff
 file mkdir $handoff
@@ -13,8 +12,7 @@ write_verilog -remove_cells $fill_cells $handoff/$design.v
 write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
 
 # Time the routed design with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_corners 6_final
 report_clock_tree 6_final
 report_slack 6_final
 

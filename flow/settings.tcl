@@ -102,6 +102,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter_um 60
 set cts_buffer_distance_um 200
 set sram_clock_buffer sg13g2_buf_16
+set sram_clock_set_spacing_um 10.0
+set clock_max_fanout 8
+set clock_far_sink_um 350
+set clock_far_buffer sg13g2_buf_8
 set sram_clock_step_um 500.0
 set sram_clock_inset_um 20.0
 set sram_channel_pitch_um 300.0
@@ -115,6 +119,12 @@ set min_clock_layer Metal3
 set congestion_iterations 20
 set routing_adjustments {Metal2 0.5 Metal3 0.05 Metal4 0.15 Metal5 0.05}
 set route_setup_margin_ns 0.05
+# Global-route repair keeps this share of each slew and capacitance limit in hand, since the
+# estimate reads long wires lighter than extraction (route-3: 157 slew and 233 capacitance misses)
+set route_slew_margin_pct 20
+set route_cap_margin_pct 20
+# buffers that the repair on the extracted routes may add, in percent of the cells
+set max_route_repair_buffer_percent 5
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
