@@ -98,3 +98,33 @@ parasitics and ideal clocks.
      - 0
      - 668,933
      - :doc:`route-3`
+   * - route-4
+     - GDS and whole sign-off run
+     - 8.333 (sign-off)
+     - -0.319
+     - -1.333
+     - +0.049 (worst of both corners)
+     - 0
+     - 0 by the router; 9,739 minimum-area and 5 other routing-rule misses at sign-off
+     - 677,668
+     - :doc:`route-4`
+   * - route-5
+     - GDS and whole sign-off run
+     - 8.333 (sign-off)
+     - -0.115
+     - -0.179
+     - +0.041 (worst of both corners)
+     - 0
+     - 0 by the router; 9,733 minimum-area and 2 other routing-rule misses at sign-off
+     - 677,488
+     - :doc:`route-5`
+   * - route-6
+     - GDS and whole sign-off run
+     - 8.333 (sign-off)
+     - +0.202
+     - 0
+     - +0.058 slow, +0.048 fast
+     - 0
+     - 0 (router, routing rules and the kit's DRC deck)
+     - 681,764
+     - :doc:`route-6`

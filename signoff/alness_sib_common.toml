@@ -15,7 +15,8 @@ gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Scan shift: the functional ports keep their functional budgets, since the same chip-level
-# paths drive them, and the scan ports take the AXI4 budget on clk and the ring's on ring_clk.
+# paths drive them, and the scan ports take the AXI4 budget on clk and the ring's on ring_clk,
+# in both modes, since the functional constraints time them as well.
 [[timing.port]]
 name = "ri_*"
 modes = ["shift"]
@@ -52,22 +53,22 @@ output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "scan_in[7]"
-modes = ["shift"]
+modes = ["func", "shift"]
 input_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "scan_out[7]"
-modes = ["shift"]
+modes = ["func", "shift"]
 output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["func", "shift"]
 input_ns = [0.0, 4.4]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["func", "shift"]
 output_ns = [0.0, 4.4]
 
 [[timing.port]]
