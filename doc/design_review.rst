@@ -173,3 +173,38 @@ Found by runs
        No corner is left that reaches the spine only through a narrow passage.
      - Runs route-2 and route-3 in ``runs/``, and the floorplan check of the channels and their
        mouths
+   * - F-3
+     - The global-route estimate reads long nets lighter than extraction. On the first routed
+       base the sign-off run found 157 slew and 233 capacitance misses at the slow corner, 12
+       SRAM ``A_DIN`` slews over the macro's limit and -1.74 ns on the ring node's read path
+       under its 8 ns crossing bound, none of which the flow had seen.
+     - high
+     - The detailed routing stage extracts the routes (on a saved copy, in a session of its
+       own), loads them at each corner with the sign-off scaling, repairs slew, capacitance,
+       setup and hold, and routes the changes again in the same session, in two rounds. The
+       global-route repair and the repair rounds keep 20% of each slew and capacitance limit in
+       hand. Slew and capacitance are not closed yet (route-6).
+     - Runs route-3 to route-6 in ``runs/``, and the sign-off run's ``electrical`` and
+       ``slack`` checks
+   * - F-4
+     - The SRAM clock root drove all 12 channel branches, over the kit's fanout limit of 8.
+     - medium
+     - The root drives two buffers, each with at most 6 branches, west to east.
+     - Runs route-4 to route-6, the sign-off run's ``electrical`` check
+   * - F-5
+     - Registers up to 928 um from the tree buffer that drives them; one had 540 ps of clock
+       slew at the typical corner (at most 150).
+     - medium
+     - After the tree, each group of registers more than 350 um from its tree buffer gets a
+       buffer beside it. Buffering every clock wire over 250 um instead raised the skew from
+       0.67 to 1.44 ns.
+     - Runs route-4 to route-6, the sign-off run's ``clocks`` check
+   * - F-6
+     - Extraction in a session rewrites the wires it reads and loses the router's minimum-area
+       patches: route-4 and route-5 saved their routed databases after extracting and had over
+       9,000 minimum-area misses at sign-off (27,000 by the kit's DRC deck), which the router's
+       own report did not show.
+     - high
+     - Every stage saves its database before it extracts, and extraction inside the routing
+       session runs on a saved copy in a session of its own.
+     - Runs route-4 to route-6, the sign-off run's ``routing`` and ``drc`` checks

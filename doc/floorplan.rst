@@ -124,6 +124,16 @@ The first routing run (route-1 in ``runs/``) built the tree with the SRAM clock 
 buffers. Its global routing overflowed at the mouths of the 80 um RB and CB channels, which led
 to the floorplan above.
 
+The SRAM clock pins hang on a branch of their own, built after the register tree: a root buffer
+beside the ``clk`` pin drives two buffers, each with at most six channel branches (the kit's
+fanout limit of 8), and every branch has the same number of repeaters, one each 500 um or less.
+After the tree, each group of registers more than 350 um from the tree buffer that drives it gets
+a buffer beside it (12 in route-6). On route-6's final database, extracted and timed at each
+corner (``scripts/check_clock.tcl``), the registers of ``clk`` sit at 2.500 to 3.189 ns at the
+slow corner (mean 2.767 ns, skew 0.689 ns) and 1.089 to 1.484 ns at the fast corner, and the SRAM
+clock pins lead the register mean by 0.596 to 0.963 ns at the slow corner. ``ring_clk`` has a skew
+of 0.037 ns. The flow inserted 430 delay cells for hold, against about 700 budgeted.
+
 Scan
 ----
 

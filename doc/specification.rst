@@ -343,3 +343,11 @@ left open:
 - The reader has priority on VB and takes a waiting CTU's validity word from the commit. Without
   the bypass a concealed record leaves 5 clocks after its turn, and with the writer first on VB
   3 clocks after it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0a6c75d``, the last commit that changed ``rtl/``. The runs of the
+first full pass (route-3 to route-6 in ``runs/``) asked for no RTL change: each miss they found
+was in the floorplan, the clock tree or the repair after routing. From here an RTL change needs a
+reason from a report, a review or a failing test, and the timing ECO to 124.4 MHz changes no RTL.

@@ -80,6 +80,18 @@ the clock gate. Every chain gets a random stream, then zeros and ones, and must 
 exactly its length later. It is zero-delay and two-state, so shift timing rests on the ``shift``
 mode of static timing.
 
+``scripts/check_clock.tcl`` (``make check-clock``) extracts the final database, loads it at
+each corner with the sign-off scaling, and holds the tree to the plan: all 14 SRAM clock pins on
+the tree, their lead on the register mean within 0.5 ns of 1.0 ns at the slow corner, and the
+register skew and insertion delay under 0.8 and 3.5 ns. On route-3's final database it read the
+same register mean (2.790 ns) and skew (0.607 ns) as the sign-off run, and it fails, as it
+should, when the lead is set to 2.0 ns (``CHECK_LEAD_NS=2.0``).
+
+``scripts/check_floorplan.tcl`` holds the placed design and the flow's settings to the outline,
+starting utilization, macro orientation and channels, keep-outs, pin sides and the north pin
+order, supply layers and scan flops. ``scripts/check_scan.tcl`` holds the stitched and final
+databases to the chain rules.
+
 The function checks ``--only mutants,coverage`` (run ``mut2``) caught 29 of 30 mutants over all
 modules and 20 of 20 in control logic, and covered 100% of lines and 99.06% of branches. The
 survivor is bit 21 of the 32-bit ``WRITE_ERRORS`` counter stuck at 0, which needs 2^21 error
@@ -96,8 +108,14 @@ Sign-off
 --------
 
 ``signoff run signoff/alness_sib.toml`` runs every check of the sign-off command on the routed
-database. CI runs the function checks (``--only lock,design,bench,mutants``), the flow through
-global placement, the early constraint check on the placed database and the floorplan check.
-Scripts of the project cover what the command does not: the floorplan and scan targets
-(``scripts/check_floorplan.tcl``) and the constraint reading (``scripts/check_constraints.tcl``).
-The design is one flat level, so no flat-timing script across levels is needed.
+database; ``make signoff`` runs it after the flow and the project's own checks. The whole run on
+route-6's base (``--record``, figures in ``runs/signoff.csv``) is recorded in ``runs/route-6.rst``;
+what fails stands in ``signoff/pending``. CI runs the function checks (``--only
+lock,design,bench,mutants,coverage``), the flow through global placement, the early constraint
+check on the placed database and the floorplan check. Scripts of the project cover what the
+command does not: the floorplan and scan targets (``scripts/check_floorplan.tcl``,
+``scripts/check_scan.tcl``), the clock tree (``scripts/check_clock.tcl``), the constraint reading
+(``scripts/check_constraints.tcl``), the scan shift simulation and the four-state check. On
+route-6's final database the scan shift simulation returned every bit of all 8 chains and the
+four-state check passed. The design is one flat level, so no flat-timing script across levels is
+needed.
