@@ -131,7 +131,6 @@ set antenna_ratio_margin 20
 
 # detailed routing
 set route_end_iteration 64
-set antenna_route_rounds 2
 
 # fill and final views
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
