@@ -57,7 +57,13 @@ The whole run (``signoff run signoff/alness_sib.toml -j 8 --record``) on the res
             setup_slack_ns=0.20183 hold_slack_ns=0.048027 clock_skew_ns=0.689 clock_slew_ps=127.1
 
 (The items marked ``pass`` above were reported as FAIL only because ``signoff/pending`` still held
-rows from route-1 under which nothing failed; the rows are now removed.)
+rows from route-1 under which nothing failed.) With those rows removed and the two electrical rows
+added, the whole run was repeated on the same database (``signoff run signoff/alness_sib.toml -j
+8``)::
+
+   PASS  drc          3 of 3 items passed, 1214 s
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN alness_sib (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
 
 The base meets timing at 120 MHz in both modes and corners, with routing, DRC, LVS, antennas,
 the grid and IR drop clean. The slew and capacitance misses remain, on the nets named above; they

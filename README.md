@@ -21,8 +21,8 @@ RTL change needs a reason from a report, a review or a failing test.
 The base stepping is routed to GDS, and the whole sign-off run has run on it (run route-6). It
 is **not signed off**: it meets timing at 120 MHz in both modes and at every corner, and passes
 routing, DRC, LVS, antennas, the grid and IR drop, but 29 pins miss their slew limit and 46
-their capacitance limit at the slow corner. `signoff/pending` lists each failing check with its
-figure and cause.
+their capacitance limit at the slow corner. The whole run ends `SIGNOFF OPEN`: 29 checks pass
+and `electrical` is open. `signoff/pending` lists its failing items with figure and cause.
 
 Closed: the specification and interface, the RTL of every unit, the self-checking bench (12
 runs, all passing, with mutants and coverage in CI), the reference model and the two Murphi
