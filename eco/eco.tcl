@@ -118,6 +118,43 @@ proc read_timing {spef_stage} {
     set_propagated_clock [all_clocks]
 }
 
+# Report the co-located read path through the scaling lanes at slow, one group per pipeline step
+# The requirements name the co-located read through the scaling multiply and clip as the path where
+# 124.4 MHz bites. Its steps: the fetch unit's row-buffer macros into their output registers, those
+# and the factor tables into the lanes' component and factor registers, the partial products, the
+# scaled value with its sign, and the clipped result.
+proc scaling_ends {patterns} {
+    set pins [get_pins -quiet [lmap pattern $patterns {string cat u_conceal.gen_lane* $pattern /D}]]
+    if {![llength $pins]} { error "no register input matches $patterns" }
+    return $pins
+}
+
+proc report_scaling {stage} {
+    set steps [list \
+        macro [list -through [get_pins u_fetch.u_bank_*.u_macro/A_DOUT*]] \
+        read [list -to [scaling_ends {.component* .factor*}]] \
+        multiply [list -to [scaling_ends .u_lane.product_*]] \
+        scale [list -to [scaling_ends {.u_lane.scaled* .u_lane.negative*}]] \
+        clip [list -to [scaling_ends .u_lane.result*]]]
+    set report $::build/reports/scaling_$stage.rpt
+    set file [open $report w]
+    puts $file "Scaling lanes at slow, $stage, period $::PERIOD ns"
+    set lines {}
+    foreach {step arguments} $steps {
+        set paths [find_timing_paths -path_delay max -scenes slow {*}$arguments]
+        if {![llength $paths]} { error "no timed path in the scaling step $step" }
+        set path [lindex $paths 0]
+        set slack [format %.3f [sta::time_sta_ui [$path slack]]]
+        lappend lines [format "%-9s worst slack %8s ns  to %s" $step $slack [get_full_name [$path pin]]]
+    }
+    puts $file [join $lines \n]
+    close $file
+    foreach line $lines { puts "SCALING $stage $line" }
+    foreach {step arguments} $steps {
+        report_checks -path_delay max -scenes slow {*}$arguments -fields {slew cap fanout} -digits 3 >> $report
+    }
+}
+
 # Open the round's start on its extracted wires and start incremental global routing
 # Extraction never runs in a round's session before it saves: it rewrites every wire (35,049 of
 # 35,049 nets on route-6's database), and the router then reads the rewritten wires wrongly.
@@ -132,6 +169,7 @@ proc begin_round {start stage} {
     set ::held [hold_frozen_parts]
     report_slack ${stage}_start
     report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $::build/reports/paths_${stage}_start.rpt
+    report_scaling ${stage}_start
     global_route -start_incremental
 }
 
@@ -268,6 +306,7 @@ proc finish_round {stage} {
     report_electrical $stage
     report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
         > $::build/reports/paths_$stage.rpt
+    report_scaling $stage
     record_round $stage $changes $total $drc $antennas [llength $changed]
 }
 
