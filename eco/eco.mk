@@ -51,6 +51,8 @@ eco: $(ECO)/6_final.gds
 .PHONY: handoff-eco
 $(eval $(call handoff_rules,$(ECO),$(REPAIR_PERIOD),eco_run))
 handoff-eco: $(call handoff_views,$(ECO))
+read-views-eco: $(call handoff_views,$(ECO))
+	$(call read_views,$(ECO))
 eco-signoff: handoff-eco
 
 # Each round proved equivalent to the frozen netlist and the RTL

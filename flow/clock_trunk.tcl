@@ -317,7 +317,8 @@ proc build_clock_trunk {} {
     }
     puts "TRUNK [llength $registers] registers on clk, [llength $small] small and [llength $large] large clock gates"
 
-    # Ends of the hubs: taps and small gates, grouped by region and place into hubs of at most 8
+    # Ends of the hubs: taps and small gates, grouped by region and place into hubs of at most
+    # clock_hub_ends
     set ends [dict create]
     foreach tap [trunk_taps $regions $registers $::clock_tap_sinks $::clock_tap_span_um] {
         dict lappend ends [lindex $tap 2] [list [lindex $tap 0] [lindex $tap 1] [list tap $tap]]
@@ -328,7 +329,7 @@ proc build_clock_trunk {} {
     }
     set hubs {}
     dict for {region items} $ends {
-        foreach group [trunk_group $items $::clock_max_fanout] {
+        foreach group [trunk_group $items $::clock_hub_ends] {
             lappend hubs [concat [trunk_box_centre $group] [list $region $group]]
         }
     }
@@ -382,10 +383,10 @@ proc build_clock_trunk {} {
     puts [format "TRUNK %d stages and %.0f um of wire in every path from the centre, %d hubs, %d large gates" \
         $stages $wire [llength $hubs] [llength $large_items]]
 
-    # Fan buffers beside the centre, each driving at most 8 chains
+    # Fan buffers beside the centre, each driving at most clock_trunk_fanout chains
     set chains [concat [lmap hub $hubs {list hub $hub}] [lmap item $large_items {list large $item}]]
-    set fans [expr {int(ceil(double([llength $chains]) / $::clock_max_fanout))}]
-    if {$fans > $::clock_max_fanout} { error "$fans fan buffers, over the fanout limit" }
+    set fans [expr {int(ceil(double([llength $chains]) / $::clock_trunk_fanout))}]
+    if {$fans > $::clock_trunk_fanout} { error "$fans fan buffers, over the fanout limit" }
     set fan_nets {}
     for {set index 0} {$index < $fans} {incr index} {
         lappend fan_nets [trunk_buffer clock_fan_$index $::clock_trunk_buffer $centre_x $centre_y $centre_net]
@@ -414,7 +415,7 @@ proc build_clock_trunk {} {
         lassign $entry index length
         set best -1
         for {set fan 0} {$fan < $fans} {incr fan} {
-            if {[lindex $fan_count $fan] >= $::clock_max_fanout} continue
+            if {[lindex $fan_count $fan] >= $::clock_trunk_fanout} continue
             if {$best < 0 || [lindex $fan_load $fan] < [lindex $fan_load $best]} { set best $fan }
         }
         dict set fan_of $index $best
@@ -460,8 +461,8 @@ proc build_clock_trunk {} {
             $clock connect $gate_input
             set gated [trunk_gate_registers $gate]
             foreach pin $gated { $pin disconnect }
-            # One buffer beside the gate for each 8 sub-taps, then a chain of repeaters to each
-            set groups [trunk_group [lmap subtap $subtaps {concat [lrange $subtap 0 1] [list $subtap]}] $::clock_max_fanout]
+            # One buffer beside the gate for each clock_trunk_fanout sub-taps, then a chain of repeaters to each
+            set groups [trunk_group [lmap subtap $subtaps {concat [lrange $subtap 0 1] [list $subtap]}] $::clock_trunk_fanout]
             set buffer 0
             foreach group $groups {
                 set gate_net [trunk_buffer clock_gate_${name}_$buffer $::clock_trunk_buffer $x $y $output]

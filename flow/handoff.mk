@@ -34,3 +34,18 @@ endef
 # Base revision at the sign-off period
 $(eval $(call handoff_rules,$(B),$(SIGNOFF_PERIOD),run))
 handoff: $(call handoff_views,$(B))
+
+# The hand-off views of the revision in the folder $(1) read back in OpenSTA, a session for each
+# mode and corner (scripts/read_views.tcl); the figures are set against the revision's sign-off run
+# in the integration notes.
+VIEWS_RUNS := func_slow func_fast shift_slow shift_fast
+define read_views
+	@mkdir -p $(1)/logs
+	@for run in $(VIEWS_RUNS); do \
+	    if ! VIEWS_MODE=$${run%_*} VIEWS_CORNER=$${run#*_} FLOW_BUILD=$(1) $(OPENROAD) scripts/read_views.tcl > $(1)/logs/views_$$run.log 2>&1; then \
+	        tail -20 $(1)/logs/views_$$run.log; echo "reading the views ($$run) failed, see $(1)/logs/views_$$run.log"; exit 1; fi; \
+	    grep "^views" $(1)/logs/views_$$run.log; done
+endef
+.PHONY: read-views read-views-eco
+read-views: $(call handoff_views,$(B))
+	$(call read_views,$(B))

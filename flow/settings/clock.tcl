@@ -50,5 +50,11 @@ set clock_gate_stages 3
 # as far apart on these layers
 set clock_chain_column_um 6.0
 set clock_trunk_layers {Metal3 Metal4 Metal5}
+# loads of a trunk net: one under the Liberty fanout limit, for an antenna diode. A hub takes one
+# end fewer, since the net before it carries the hub and its small gates. On route-11 six hubs of
+# eight small gates put nine loads on the net before the hub, and the fix stage split those nets
+# behind one more buffer: their registers came 0.15 to 0.6 ns late on the routes.
+set clock_trunk_fanout 7
+set clock_hub_ends 6
 set clock_trunk_width 2
 set clock_trunk_spacing 2
