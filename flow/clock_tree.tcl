@@ -47,25 +47,27 @@ switch $clock_tree_style {
         detailed_placement
 
         # The trunk's nets take wider wires and spacing on the trunk layers, the lower layers
-        # their own
-        set widths {}
-        set spacings {}
-        foreach layer [[[ord::get_db] getTech] getLayers] {
-            if {[$layer getType] ne "ROUTING"} continue
-            set wide [expr {[$layer getName] in $clock_trunk_layers}]
-            lappend widths [$layer getName] [expr {[ord::dbu_to_microns [$layer getWidth]] * ($wide ? $clock_trunk_width : 1)}]
-            lappend spacings [$layer getName] [expr {[ord::dbu_to_microns [$layer getSpacing]] * ($wide ? $clock_trunk_spacing : 1)}]
-            if {[$layer getName] eq $max_signal_layer} break
+        # their own, unless both factors are 1 (no rule)
+        if {$clock_trunk_width != 1 || $clock_trunk_spacing != 1} {
+            set widths {}
+            set spacings {}
+            foreach layer [[[ord::get_db] getTech] getLayers] {
+                if {[$layer getType] ne "ROUTING"} continue
+                set wide [expr {[$layer getName] in $clock_trunk_layers}]
+                lappend widths [$layer getName] [expr {[ord::dbu_to_microns [$layer getWidth]] * ($wide ? $clock_trunk_width : 1)}]
+                lappend spacings [$layer getName] [expr {[ord::dbu_to_microns [$layer getSpacing]] * ($wide ? $clock_trunk_spacing : 1)}]
+                if {[$layer getName] eq $max_signal_layer} break
+            }
+            create_ndr -name clock_trunk -width $widths -spacing $spacings
+            set trunk_rule [$block findNonDefaultRule clock_trunk]
+            set wide_nets 0
+            foreach net $trunk_nets {
+                if {[$net getName] in $clk_nets} continue
+                $net setNonDefaultRule $trunk_rule
+                incr wide_nets
+            }
+            puts "CLOCK $wide_nets trunk nets at [format %g $clock_trunk_width] times the width and [format %g $clock_trunk_spacing] times the spacing"
         }
-        create_ndr -name clock_trunk -width $widths -spacing $spacings
-        set trunk_rule [$block findNonDefaultRule clock_trunk]
-        set wide_nets 0
-        foreach net $trunk_nets {
-            if {[$net getName] in $clk_nets} continue
-            $net setNonDefaultRule $trunk_rule
-            incr wide_nets
-        }
-        puts "CLOCK $wide_nets trunk nets at [format %g $clock_trunk_width] times the width and [format %g $clock_trunk_spacing] times the spacing"
         foreach name $clk_nets {
             if {[$block findNet $name] eq "NULL"} { error "no net $name for the tree builder" }
         }
@@ -232,7 +234,7 @@ dict for {key pins} $groups {
 puts "CLOCK SRAM branch has [expr {$count + 1}] buffers"
 
 # With the trunk, the SRAM branch's long nets take the trunk's wide wires too
-if {$clock_tree_style eq "trunk"} {
+if {$clock_tree_style eq "trunk" && [info exists trunk_rule]} {
     set wide_nets 0
     foreach net [$block getNets] {
         if {![string match sram_clock_*_clock [$net getName]]} continue

@@ -19,14 +19,25 @@ link_design $design
 read_spef $handoff/${design}_$corner.spef
 read_sdc $handoff/${design}_$mode.sdc
 
-# Every net with a driver and a load has parasitics from the SPEF
+# Every net with a driver and a load has parasitics from the SPEF, reaching every load
+# Drivers of nets without loads (the tree's dummy loads) have nothing to annotate.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { error "no parasitic annotation count" }
-if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} { error "no partial annotation count" }
-if {$unannotated || $partial} { error "$unannotated nets without and $partial with partial parasitics from the SPEF" }
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> count listed partial]} {
+    error "no parasitic annotation counts in: [string range $annotation 0 200]"
+}
+set loaded 0
+foreach name [split [string trim $listed] \n] {
+    set name [string map {[ \\[ ] \\]} [string trim $name]]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {![llength $pin]} { error "unannotated driver $name not found" }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads]} { incr loaded }
+}
+puts "views: $count unannotated drivers ($loaded with loads), $partial partially annotated"
+if {$loaded || $partial} { error "$loaded loaded nets without and $partial with partial parasitics from the SPEF" }
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -56,5 +56,9 @@ set clock_trunk_layers {Metal3 Metal4 Metal5}
 # behind one more buffer: their registers came 0.15 to 0.6 ns late on the routes.
 set clock_trunk_fanout 7
 set clock_hub_ends 6
-set clock_trunk_width 2
-set clock_trunk_spacing 2
+# (1 and 1: no rule). route-11 had 2 and 2: its fix stage, routing in a session of its own, left
+# 102 of the rule's nets open at their pins, with minimum-area misses at their wire ends (sign-off
+# opens, parasitics and routing), and the ECO's router stopped on them (DRT-0206). The routing
+# stage, which routed them in its own session, left them whole (its extraction: no partial net).
+set clock_trunk_width 1
+set clock_trunk_spacing 1
