@@ -229,14 +229,20 @@ the macro boxes by instance name.
   first-stage wire. Every chain has 8 repeaters and 2,042 um of wire: it runs level to a column
   of the spine of its own (6 um apart), upright there, past its hub's row and back where the hub
   is near, and level to the hub. Equal stage count and equal wire make the chains alike.
-- A hub drives at most 8 taps or small clock gates of one region; a tap is a buffer at the centre
-  of at most 64 registers within 300 um. The tree builder builds each tap's and gate's tree.
+- A hub drives at most 6 taps or small clock gates of one region (8 up to route-11); a tap is a
+  buffer at the centre of at most 64 registers within 300 um. The tree builder builds each tap's
+  and gate's tree. Every trunk net keeps one load under the fanout limit of 8 for an antenna
+  diode, and the net before a hub, which carries the hub and its small gates, at most 7: on
+  route-11 six hubs of eight small gates had nine loads there, and the fix stage split those
+  nets behind one more buffer (run route-11).
 - Clock gates stand at the centre of their own registers. A small gate (at most 24 registers)
   hangs one stage before its hub; a large gate (the lanes, drain and fetch data gates) stands in a
   chain of its own, cut short by three stages for the gate and its buffer, with sub-taps of its
   registers in each region reached by chains of their own. Gated registers are balanced by where
   the gate hangs, not by added delay.
-- The trunk and the SRAM branch take twice the width and spacing on Metal3 to Metal5.
+- The trunk and the SRAM branch took twice the width and spacing on Metal3 to Metal5 up to
+  route-11. From route-12 they take the default rule: on route-11 the fix stage's router, in a
+  session of its own, left the 102 nets of that rule open at their pins (run route-11).
 
 .. list-table:: Hubs of the trunk (route-11's tree stage)
    :header-rows: 1

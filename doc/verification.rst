@@ -108,6 +108,15 @@ rule now follows those buffers and delay cells, passes on route-10's and eco-1's
 databases, and fails on a copy of eco-1's with one flop's ``SCE`` moved to a net of its own
 (``1 scan enables not on scan_en``).
 
+``scripts/read_views.tcl`` (``make read-views``, ``make read-views-eco``) reads a revision's
+hand-off views back in OpenSTA as a chip would, one session for each mode and corner: the
+netlist, that corner's Liberty of the kit's cells and SRAMs, the corner's hand-off SPEF and the
+mode's hand-off SDC. It prints the worst setup and hold slack, and fails on a missing view, on a
+net with loads and no parasitics, and on a net whose parasitics do not reach every load. On
+route-11's base views (``func``, slow) it failed, as it should, on 102 partially annotated nets,
+the trunk nets that route-11's fix stage left open (553 drivers without parasitics drive no
+load and are passed).
+
 The function checks ``--only mutants,coverage`` (run ``mut2``) caught 29 of 30 mutants over all
 modules and 20 of 20 in control logic, and covered 100% of lines and 99.06% of branches. The
 uncovered branches are the reader's ``read_current`` path, which the commit bypass and the VB read

@@ -84,9 +84,98 @@ The clock tree
    * - Routed, ``scripts/check_clock.tcl``
      - 2.489 to 3.276 (0.787)
      - 1.081 to 1.531 (0.449)
-     - not read at this commit
-     - not read at this commit
+     - 1.824 to 2.747 (0.923), on 102 open trunk nets (below)
+     - 0.776 to 1.343 (0.567), on the same
 
 Setup at 8.039 ns (estimate): after the tree and its repair -0.258 ns (route-10 +0.081); on
 the global routes before and after the stage's repair -1.086 ns (TNS -142.4) and -0.124 ns (TNS
 -0.42), against route-10's -0.923 and -0.454 ns.
+
+The routed result (clean checkout of ``8a96661``)
+------------------------------------------------
+
+The routed figures come from ``make signoff`` on a clean clone of commit ``8a96661`` (the flow of
+``e429544`` with the scaling report of the ECO rounds), 8 threads, started at 03:15 UTC. Its
+synthesis, placement and tree-stage databases are byte for byte those of the same flow run in the
+project's build folder; from the tree stage's repair on they differ (the detailed placer mirrored
+16,024 cells against 16,025), and the two runs then went apart: the build folder's routing stage
+met 2 to 11 Metal5 shorts to a VSS strap at y = 1,451.6 um (``net5886``, ``net5615``) for over 90
+minutes of iterations and was stopped; the clean run routed with none left (routing stage
+5,021 s, fix stage 455 s). A fixed thread count did not make the runs repeat here.
+
+``make signoff`` stopped in the ECO's first round (below). Read on its base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - ``make check-clock``
+     - fails: ``clk`` 1.824 to 2.747 ns at slow (skew 0.923 ns), 0.776 to 1.343 ns at fast (skew
+       0.567, insertion over 1.2); SRAM lead 0.822 to 1.089 ns; ``ring_clk`` skew 0.029 ns
+   * - ``signoff run signoff/alness_sib.toml`` (own ``--out``)
+     - fails ``parasitics`` (102 of 36,548 loaded nets with no or partial parasitics),
+       ``routing`` (102 open nets; minimum-area misses on Metal3 to Metal5 at the wire ends of
+       the same nets; two Metal4 spacing misses on ``sram_clock_motion_writer_0_1_3_clock``),
+       ``lvs`` (the same 102 opens) and ``slack`` (hold -0.330 ns at slow, -0.333 ns at fast, on
+       scan paths of ``u_conceal.table_0/1``); setup met at 8.333 ns
+   * - ``--only timing -D period=8.039`` (own ``--out``)
+     - setup -0.001 ns (one endpoint, ``u_reader.queue_read[1]`` to ``u_reader.skid_data[4]``),
+       hold -0.330 ns as above; figures on the open nets
+   * - ECO round 1
+     - 204 hold buffers and 2 resizes, then the router stopped at its end: ``[ERROR DRT-0206]
+       checkConnectivity error``, 91 nets with ``pin not visited``, all of them trunk, fan, hub,
+       gate-chain and SRAM branch nets with the trunk's non-default rule
+   * - ``scripts/read_views.tcl`` on the base's hand-off views (``func``, slow)
+     - fails: 553 unannotated drivers, none with a load, and 102 partially annotated nets
+
+Diagnosis
+~~~~~~~~~
+
+The 102 open nets are the nets with the trunk's non-default rule (twice the width and spacing on
+Metal3 to Metal5). Each stage's own extraction, read back on its database with
+``report_parasitic_annotation``, gives: after the routing stage (extracted in its session) 0
+partially annotated nets, and the routing stage's database read in a new session and extracted
+again also 0; after the fix stage 102, and the final database 102. The fix stage routes its
+changes in an openroad session of its own, as every ECO round does; its router left the rule's
+nets open at their pins and cut their wire ends under the minimum area, and reported nothing. The
+ECO round's router, in the same situation, stopped on them. The routed clock figures above are
+therefore read on open nets, and say little about the designed tree.
+
+A second cause is in the design of the trunk: the fix stage split ten clock nets over the fanout
+limit (``FIX ... loads split into 2 sets``). Six are the nets before the hubs 11, 12 and 14 to 17
+in the spine, whose groups held eight small gates: the net before the hub carried the hub's
+buffer and the eight gates, nine loads, and the hub's buffer drove nothing. The other four are
+the roots of the tool's trees under four large-gate sub-taps (16 loads each). A split puts one
+more buffer, at the centre of its loads, in front of them. Read at each trunk buffer's input
+(slow, routed): the hubs without a split 1.436 to 1.639 ns, the six split hubs 1.680 to 2.257 ns;
+the registers under unsplit hubs 1.850 to 2.151 ns, under hub 16 2.633 to 2.747 ns.
+
+Fixes taken into the next run (route-12, commits ``c91cdc4`` and ``b7ed163``): every trunk net
+keeps one load under the fanout limit (``clock_trunk_fanout`` 7, hubs of at most 6 ends, so the
+net before a hub carries at most 7), and the trunk has no non-default rule (width and spacing
+factors 1).
+
+Tree report per hub, routed (slow and fast register latency of ``clk``, ns, from
+``reports/clock_taps_6_final.txt``; excerpt)::
+
+    # hub or tap                                     regs  slow min-max (mean)     fast min-max (mean)
+    clock_hub_0                                      310  1.850-1.908 (1.895)   0.818-0.846 (0.839)
+    clock_hub_5                                      356  1.896-1.931 (1.916)   0.833-0.857 (0.848)
+    clock_hub_1                                      356  1.960-1.993 (1.975)   0.865-0.878 (0.872)
+    clock_gate_u_motion_writer_u_gate_drain_u_cell   256  1.824-2.052 (1.983)   0.776-0.890 (0.848)
+    clock_gate_u_fetch_u_gate_data_u_cell            131  1.835-2.083 (1.997)   0.807-0.948 (0.890)
+    clock_hub_2                                      354  2.037-2.067 (2.054)   0.879-0.911 (0.899)
+    clock_hub_18                                      62  2.055-2.151 (2.110)   0.914-0.949 (0.935)
+    clock_hub_11                                     104  2.094-2.199 (2.139)   0.923-0.969 (0.946)
+    clock_gate_u_conceal_u_gate_lanes_u_cell         362  2.018-2.287 (2.206)   0.892-1.018 (0.977)
+    clock_hub_15                                     104  2.264-2.321 (2.287)   1.032-1.064 (1.045)
+    clock_hub_17                                     104  2.259-2.341 (2.313)   1.046-1.084 (1.072)
+    clock_hub_16                                     104  2.633-2.747 (2.685)   1.295-1.343 (1.318)
+
+The base's slow Liberty view (``handoff/alness_sib_slow.lib``) gives the ``clk`` pin 0.0236 pF
+and the ``ring_clk`` pin 0.0225 pF, each pin's wire and one root buffer's input (route-10:
+0.5446 and 0.4034 pF). The two pin nets are not among the open nets (the root buffers' output nets are).
+
+Cells on the final database: 36,378 (9,187 buffers, 1,342 clock buffers, 183 delay cells, 288
+diodes), cell area 748,810 um2, utilization 60.7%.

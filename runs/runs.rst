@@ -248,3 +248,23 @@ parasitics and ideal clocks.
      - not routed
      - 
      - :doc:`clock-study-1`
+   * - route-11
+     - Whole flow of ``8a96661`` from a clean clone (``make signoff``, 8 threads); stopped in the ECO's first round (DRT-0206). Base: 102 open nets with the trunk's non-default rule after the fix stage
+     - 8.333 and 8.039 (sign-off)
+     - setup met at 8.333; -0.001 at 8.039 (on the open nets)
+     - -0.001 at 8.039
+     - -0.330 slow, -0.333 fast (sign-off)
+     - 0 after layer assignment
+     - 0 (router); sign-off routing: 102 opens, 192 minimum-area and 2 spacing misses
+     - 748,810
+     - :doc:`route-11`
+   * - route-11 (build folder)
+     - The same flow in the project's build folder from the tree stage's repair on; stopped in the routing stage after 90 minutes with 2 to 11 Metal5 shorts to a VSS strap
+     - 8.039
+     - not timed
+     - not timed
+     - not timed
+     - 0 after layer assignment
+     - 11 Metal5 shorts when stopped
+     - 
+     - :doc:`route-11`

@@ -14,6 +14,8 @@ read_liberty $cell_lib($corner)
 foreach master $sram_masters {
     read_liberty [sram_view $master lib $macro_corner($corner)]
 }
+# OpenROAD links a netlist against the LEF masters
+read_physical
 read_verilog $handoff/$design.v
 link_design $design
 read_spef $handoff/${design}_$corner.spef
@@ -29,11 +31,13 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
 }
 set loaded 0
 foreach name [split [string trim $listed] \n] {
-    set name [string map {[ \\[ ] \\]} [string trim $name]]
+    set name [string trim $name]
     set pin [get_pins -quiet $name]
     if {![llength $pin]} { set pin [get_ports -quiet $name] }
     if {![llength $pin]} { error "unannotated driver $name not found" }
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || $net eq "NULL"} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {[llength $loads]} { incr loaded }
 }
 puts "views: $count unannotated drivers ($loaded with loads), $partial partially annotated"
