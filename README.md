@@ -48,16 +48,22 @@ Open:
   to route-10) have missed it; the best skew was route-8's 0.714 ns. The routed tree detours
   round the macro columns, the clock gates' branches close in fewer levels than the register
   tree, and the `clk` port drives 554 fF to the root. Sign-off's own clock checks pass. The fifth
-  attempt, the designed trunk of route-11, meets the targets on its global routes (0.337 ns at
-  slow, 0.153 at fast, insertion 2.605 and 1.138 ns); its routed check is in its record, and it is
-  not released.
+  attempt, the designed trunk of route-11, read 0.337 ns at slow on its global routes, but its
+  routed database has 102 open trunk nets (its record), so its routed 0.923 ns is no reading of
+  the tree; the sixth, route-12, is in its record.
 - The mutant `u_ring_node.write_errors[21]` stuck at 0 survives the CI bench (29 of 30 caught);
   `make mutants-long` kills it in about 70 minutes.
 - The global routing stage of route-10 left a stray file named with a control character
-  (a copy of its congestion report) in the project's root; route-11's detailed routing stage did
-  the same at 02:25 UTC (a copy of the global route's report of its two overflow cells at
-  (792, 1116), the same corner of RB bank 1). Its cause in the router was not found; the file
-  was deleted each time and `build/` does not hold it.
+  (a copy of its congestion report) in the project's root; route-11's routing stage did the same
+  three times (on 23 and 24 December at 02:25 and 04:11 UTC in the build folder's runs, 04:23 UTC
+  in the clean clone's), each time a copy of a congestion report of the incremental global
+  route. The likeliest cause is the
+  router keeping the report's file name past the command that gave it, and writing it again from
+  a later incremental route inside the repair; this was not confirmed in the tool's source. The
+  file was deleted each time and `build/` does not hold it.
+- Runs at a fixed thread count did not repeat exactly: two runs of the same flow at 8 threads
+  gave byte-identical databases up to the tree stage, then the tree stage's repair mirrored one
+  cell more in one of them, and their routing went apart (run route-11).
 
 Release 1.0.1 (commit `ba99b8b`) is the release that stands: release 1.0's databases with a `make signoff` that runs every part; see its section below. Release 1.1 (a designed clock tree) is in progress: see Release 1.1 below.
 
@@ -88,29 +94,36 @@ Release 1.0.1 (commit `ba99b8b`) is the release that stands: release 1.0's datab
 ## Release 1.1 (in progress, not released)
 
 Release 1.1 is to be the next stepping: the same RTL, pins, outline, macros, grid and scan chains
-with a clock tree designed from the floorplan, both revisions rebuilt. Made so far, on commit
-`e429544`:
+with a clock tree designed from the floorplan, both revisions rebuilt. It is not made, and
+release 1.0.1 stands.
 
 - The clock trunk (`clock_tree_style trunk`, `flow/clock_trunk.tcl`): a root buffer beside the
   `clk` pin and one beside the `ring_clk` pin; equal-stage, equal-wire chains that run upright
   only in the spine to hubs of taps found by region from the macro columns; clock gates placed
-  among their registers and hung by their stage count, not balanced by added delay; wide wires on
-  the trunk and the SRAM branch. Its design and the variants tried are in the floorplan page
-  (section Designed trunk) and `runs/clock-study-1.rst`; `flow/clock_report.tcl` reports the
-  latency under each hub and tap at the tree stage and in `make check-clock`.
+  among their registers and hung by their stage count, not balanced by added delay. Its design
+  and the variants tried are in the floorplan page (section Designed trunk) and
+  `runs/clock-study-1.rst`; `flow/clock_report.tcl` reports the latency under each hub and tap at
+  the tree stage and in `make check-clock`. On route-11's slow Liberty view the `clk` pin is
+  0.0236 pF and `ring_clk` 0.0225 pF (route-10: 0.5446 and 0.4034).
 - High-fanout nets built as buffer trees before the placement repair (`flow/fanout_trees.tcl`):
   `mw_wready`'s gate has 4 buffers in series after repair against route-10's 7 (12 on route-10's
   final database), and placed timing at 8.039 ns went from -0.986 ns (TNS -22.77) to -0.263 ns
   (TNS -0.585) (`runs/route-11.rst`).
-- The base, route-11, routed on 8 threads: on its global routes the register skew of `clk` is
-  0.337 ns at slow and 0.153 ns at fast and the insertion delay 2.605 and 1.138 ns (route-10:
-  0.790, 0.489, 3.311 and 1.589), inside every target of `scripts/check_clock.tcl`.
+- route-11 (`make signoff` on a clean clone of `8a96661`) read 0.337 ns of skew at slow on its
+  global routes, but its fix stage, which routes in a session of its own, left the 102 nets of
+  the trunk's non-default rule (twice the width and spacing) open at their pins. Its base fails
+  sign-off (`parasitics`, `routing`, `lvs`, hold -0.33 ns) and `make check-clock` (0.923 ns at
+  slow, read on the open nets), and the ECO's first round stopped on the same nets
+  (DRT-0206). Six hub nets also had nine loads, which the fix stage split behind one more
+  buffer. `runs/route-11.rst` gives the diagnosis.
+- route-12 (the flow of `b7ed163`: no non-default rule on the trunk, every trunk net one load
+  under the fanout limit) is the sixth attempt; its record is `runs/route-12.rst`.
+- The ECO rounds report the co-located read path through the scaling lanes at each round's
+  start and end (`reports/scaling_<round>.rpt`), and `make read-views` / `make read-views-eco`
+  read the hand-off views back in OpenSTA (`scripts/read_views.tcl`).
 
-Not yet made: route-11's routed check and sign-off, its timing at 8.039 ns, the ECO revision on
-it, the hand-off views read back in OpenSTA, the integration notes brought to it (the pins'
-capacitances among them), and the clean `make signoff` of both revisions. Until then release
-1.0.1 stands, and `make signoff` on this commit builds the candidate and fails while any project
-check or configuration fails.
+`make signoff` on this commit builds the candidate and fails while any project check or
+configuration fails.
 
 ## Release 1.0.1
 
