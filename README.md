@@ -55,7 +55,7 @@ Open:
   `make mutants-long` kills it in about 70 minutes.
 - The global routing stage of route-10 left a stray file named with a control character
   (a copy of its congestion report) in the project's root; route-11's routing stage did the same
-  three times (on 23 and 24 December at 02:25 and 04:11 UTC in the build folder's runs, 04:23 UTC
+  three times (on 24 December at 02:25 and 04:11 UTC in the build folder's runs, 04:23 UTC
   in the clean clone's), each time a copy of a congestion report of the incremental global
   route. The likeliest cause is the
   router keeping the report's file name past the command that gave it, and writing it again from
