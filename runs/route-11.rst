@@ -119,6 +119,10 @@ minutes of iterations and was stopped; the clean run routed with none left (rout
        the same nets; two Metal4 spacing misses on ``sram_clock_motion_writer_0_1_3_clock``),
        ``lvs`` (the same 102 opens) and ``slack`` (hold -0.330 ns at slow, -0.333 ns at fast, on
        scan paths of ``u_conceal.table_0/1``); setup met at 8.333 ns
+   * - the whole sign-off, completed
+     - ``SIGNOFF FAIL alness_sib``: 23 passed; failed ``routing``, ``drc`` (the kit's deck:
+       Metal3, Metal4 and Metal5 minimum area at 90, 91 and 11 places, one Metal4 spacing),
+       ``lvs``, ``parasitics``, ``slack`` and ``record``; excerpt in ``runs/route-11-signoff.txt``
    * - ``--only timing -D period=8.039`` (own ``--out``)
      - setup -0.001 ns (one endpoint, ``u_reader.queue_read[1]`` to ``u_reader.skid_data[4]``),
        hold -0.330 ns as above; figures on the open nets
