@@ -226,10 +226,14 @@ Found by runs
        stays in the pending list with that figure and cause. A fifth attempt, different in kind,
        builds a trunk designed from the floorplan: a root beside each clock pin, equal-stage and
        equal-wire chains that run upright only in the spine, taps by region, and gates hung by
-       their stage count (clock-study-1). On its global routes, route-11 reads 0.337 ns at slow
-       and 0.153 ns at fast, with 2.605 ns of insertion delay; route-11 is not yet the base of
-       record, and its routed figures stand in its record.
-     - Runs route-7 to route-11, clock-study-1, ``make check-clock``, sign-off ``clocks``
+       their stage count (clock-study-1). On its global routes, route-11 read 0.337 ns at slow
+       and 0.153 ns at fast, with 2.605 ns of insertion delay, but its fix stage left the 102
+       nets of the trunk's wide-wire rule open, so its routed figure is no reading (route-11).
+       The sixth attempt, route-12, keeps the trunk at the default rule and every trunk net one
+       load under the fanout limit: routed 0.508 ns at slow and 0.274 ns at fast, insertion
+       2.927 and 1.387 ns, SRAM lead up to 1.519 ns, better than route-10 on every figure and
+       still outside each target; the large gates' registers come last (route-12).
+     - Runs route-7 to route-12, clock-study-1, ``make check-clock``, sign-off ``clocks``
    * - F-8
      - The worst setup path of route-6 at 8.039 ns runs from ``mw_wready`` into the skid and
        ``mw_wdata`` enables. It holds no hold cell: the capture registers sit behind the drain
