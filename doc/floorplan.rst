@@ -244,7 +244,7 @@ the macro boxes by instance name.
   route-11. From route-12 they take the default rule: on route-11 the fix stage's router, in a
   session of its own, left the 102 nets of that rule open at their pins (run route-11).
 
-.. list-table:: Hubs of the trunk (route-11's tree stage)
+.. list-table:: Hubs of the trunk (route-12's tree stage; route-11's in brackets)
    :header-rows: 1
 
    * - Region
@@ -252,33 +252,37 @@ the macro boxes by instance name.
      - Taps and small gates
      - Route from the centre (um)
    * - Spine
-     - 19
-     - 150
-     - 135 to 691
+     - 25 (19)
+     - 150 (150)
+     - 34 to 695
    * - North band
-     - 1
-     - 8
-     - 1,487
+     - 2 (1)
+     - 8 (8)
+     - 1,223 and 1,621
    * - RB channels 0 and 1
-     - 2
-     - 10
-     - 1,038 and 1,205
+     - 2 (2)
+     - 10 (10)
+     - 929 and 1,096
    * - CB channels 0 and 1
-     - 2
-     - 8
-     - 983 and 1,208
+     - 2 (2)
+     - 8 (8)
+     - 1,093 and 1,317
    * - South bands, RB and CB
-     - 2
-     - 8
-     - 1,477 and 1,483
+     - 2 (2)
+     - 8 (8)
+     - 1,368 and 1,592
    * - VB channel
-     - 1
-     - 2
-     - 672
+     - 1 (1)
+     - 2 (2)
+     - 781
    * - Large gates (drain, fetch data, lanes)
      - 3 chains
      - 7, 15 and 11 sub-taps
-     - 1, 3 and 3 stages before the gate
+     - 4, 2 and 4 stages before the gate
+
+On route-12 the centre stands at (1,153.9, 843.9), 9 stages and 2,152 um of wire from every hub
+(route-11: 8 stages, 2,042 um from (1,263.0, 843.9)). Its routed tree misses the clock targets
+(run route-12): the large gates' registers come last and single-register gates first.
 
 Run clock-study-1 in ``runs/`` gives the variants and why each choice was made.
 
