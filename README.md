@@ -116,8 +116,13 @@ release 1.0.1 stands.
   slow, read on the open nets), and the ECO's first round stopped on the same nets
   (DRT-0206). Six hub nets also had nine loads, which the fix stage split behind one more
   buffer. `runs/route-11.rst` gives the diagnosis.
-- route-12 (the flow of `b7ed163`: no non-default rule on the trunk, every trunk net one load
-  under the fanout limit) is the sixth attempt; its record is `runs/route-12.rst`.
+- route-12 (the flow of `b7ed163`: the trunk at the default routing rule, every trunk net one
+  load under the fanout limit), the sixth attempt, routed in the build folder: `make check-clock`
+  reads `clk` 2.420 to 2.927 ns at slow (skew 0.508 ns) and 1.113 to 1.387 ns at fast (0.274),
+  SRAM lead 0.785 to 1.519 ns. Every figure is better than route-10's (0.787, 0.449, 3.276 and
+  1.531 ns) and none meets its target; the large gates' registers come last (`runs/route-12.rst`).
+  Setup at 8.039 ns after the routing stage's repair: +0.065 ns by the flow's extraction; 316
+  delay cells (route-10: 372).
 - The ECO rounds report the co-located read path through the scaling lanes at each round's
   start and end (`reports/scaling_<round>.rpt`), and `make read-views` / `make read-views-eco`
   read the hand-off views back in OpenSTA (`scripts/read_views.tcl`).
