@@ -94,3 +94,39 @@ delay cells against route-10's 372, 287 diodes), cell area 753,275 um2, utilizat
 router violation.
 
 Layout picture: ``runs/route-12.png`` (``make layout-picture``, reduced to 800 pixels).
+
+Sign-off and the ECO revision (build folder, not a clean checkout)
+------------------------------------------------------------------
+
+- ``signoff run signoff/alness_sib.toml`` on route-12 (own ``--out``, 3 jobs): 29 parts passed;
+  ``record`` failed, because the figures differ from the recorded ones of route-10, the base of
+  record (setup +0.359 against +0.036 ns, power 105.73 against 95.408 mW, cell area 753,280
+  against 719,570 um2, wire 4.275 against 4.137 m, 4,222 excepted endpoints against 4,220).
+  Hold +0.035 ns at fast. The clock tree draws about 10 mW more than route-10's by that reading;
+  it was not split by net. Excerpt in ``runs/route-12-signoff.txt``.
+- ``--only timing -D period=8.039`` (own ``--out``): setup +0.065 ns, hold +0.035 ns, every
+  timing part passed: the base meets 124.4 MHz before any ECO round.
+- ``scripts/read_views.tcl`` on the base's hand-off views (run by hand in the build folder, one
+  session each): ``func`` setup +0.359 ns slow and hold +0.206 / +0.035 ns (slow / fast),
+  ``shift`` setup +0.391 ns, hold the same; no net without or with partial parasitics. The
+  ``func`` figures equal the sign-off run's.
+- ECO rounds (``make signoff`` in the build folder, after ``make``), at 8.039 ns by the flow's
+  extraction; touched and removed instances against the base:
+
+  ========  =========  ======  =======  ========  ===============
+  Round     Setup      Added   Removed  Touched   Since the base
+  ========  =========  ======  =======  ========  ===============
+  base      +0.065     -       -        -         -
+  round_1   +0.242     1       0        2         2
+  round_2   +0.242     0       0        0         2
+  round_3   +0.215     60      69       60        62
+  round_4   +0.215     0       0        0         62
+  round_5   +0.215     0       0        0         62
+  ========  =========  ======  =======  ========  ===============
+
+  Round 3 rebuilds the ``mw_wready`` enable trees: it removes 69 buffers and adds 60. The
+  co-located read through the scaling lanes (``reports/scaling_<round>.rpt``, slow, 8.039 ns)
+  reads the same in every round: row-buffer macros +1.401 ns, into the component and factor
+  registers +0.308, partial products +0.342, sign +4.631, clipped result +0.442 ns.
+- The ECO revision's sign-off and the equivalence of each round were still running when this
+  record was written; their result is not recorded here.

@@ -268,3 +268,13 @@ parasitics and ideal clocks.
      - 11 Metal5 shorts when stopped
      - 
      - :doc:`route-11`
+   * - route-12
+     - Whole base flow of ``b7ed163`` in the build folder from the tree stage; base sign-off (29 passed, ``record`` differs from route-10's); ECO rounds to round 5
+     - 8.333 and 8.039 (sign-off)
+     - +0.359 at 8.333; +0.065 at 8.039
+     - 0
+     - +0.035 fast (sign-off)
+     - 0 after layer assignment
+     - 0 (router, routing rules and the kit's DRC deck)
+     - 753,280
+     - :doc:`route-12`
