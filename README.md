@@ -95,7 +95,8 @@ Release 1.0.1 (commit `ba99b8b`) is the release that stands: release 1.0's datab
 
 Release 1.1 is to be the next stepping: the same RTL, pins, outline, macros, grid and scan chains
 with a clock tree designed from the floorplan, both revisions rebuilt. It is not made, and
-release 1.0.1 stands.
+release 1.0.1 stands. The figures below come from commits `8a96661` (route-11) and `b7ed163`
+(route-12, whose flow the later commits keep).
 
 - The clock trunk (`clock_tree_style trunk`, `flow/clock_trunk.tcl`): a root buffer beside the
   `clk` pin and one beside the `ring_clk` pin; equal-stage, equal-wire chains that run upright
@@ -122,7 +123,16 @@ release 1.0.1 stands.
   SRAM lead 0.785 to 1.519 ns. Every figure is better than route-10's (0.787, 0.449, 3.276 and
   1.531 ns) and none meets its target; the large gates' registers come last (`runs/route-12.rst`).
   Setup at 8.039 ns after the routing stage's repair: +0.065 ns by the flow's extraction; 316
-  delay cells (route-10: 372).
+  delay cells (route-10: 372). Its base sign-off (build folder, not a clean checkout) passes 29
+  parts and fails only `record`, since its figures are not route-10's recorded ones (setup
+  +0.359 ns at 8.333, 105.73 mW against 95.408); by sign-off it meets 8.039 ns before any ECO
+  round (+0.065 ns, hold +0.035 ns), and its hand-off views read back in OpenSTA give the
+  sign-off run's figures. Its ECO rounds touch 62 instances (round 3 removes 69 buffers and adds
+  60) and end at +0.215 ns by the flow; the revision's sign-off was still running when this was
+  written (`runs/route-12.rst`, `runs/route-12-signoff.txt`).
+- A `make signoff` on a clean clone of `cfde6cb` (route-12's flow) was started at 06:35 UTC and
+  was in its routing stage when this was written; release 1.1 needs that run to finish with
+  both configurations passing and its clock figures, better than 1.0's, stated here.
 - The ECO rounds report the co-located read path through the scaling lanes at each round's
   start and end (`reports/scaling_<round>.rpt`), and `make read-views` / `make read-views-eco`
   read the hand-off views back in OpenSTA (`scripts/read_views.tcl`).
