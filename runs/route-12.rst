@@ -128,5 +128,19 @@ Sign-off and the ECO revision (build folder, not a clean checkout)
   co-located read through the scaling lanes (``reports/scaling_<round>.rpt``, slow, 8.039 ns)
   reads the same in every round: row-buffer macros +1.401 ns, into the component and factor
   registers +0.308, partial products +0.342, sign +4.631, clipped result +0.442 ns.
-- The ECO revision's sign-off and the equivalence of each round were still running when this
-  record was written; their result is not recorded here.
+- ``make signoff`` in the build folder (after ``make``) then ran every part: each round's
+  ``equiv`` and ``rtl`` passed; of the own checks only ``check-clock`` failed; the base's
+  configuration 29 passed and the ECO revision's 30 passed (``frozen`` among them: setup
+  +0.215 ns at 8.039 ns, hold +0.040 ns, 109.41 mW, 62 touched), each failing only ``record``
+  against release 1.0's recorded figures. Excerpt in ``runs/route-12-signoff.txt``.
+- The same flow from a clean clone of ``cfde6cb`` (``make signoff``, 8 threads, started 06:35
+  UTC) stopped in its routing stage at about 09:00 UTC: ``the router left 14 violations``, all Metal5
+  shorts of three signal nets (``net2632``, ``net5552``, ``rb_write_data[95]``) with each other
+  and with the VSS strap at y = 1,126.5 to 1,128.3 um, over the RB column's edge at the mouth of
+  RB channel 1; two rounds of removing those nets' wires and routing them again did not clear
+  them. The build folder's run of route-11 met the same class at y = 1,451.6 um, and route-7 at a
+  Metal5 strap too. The runs do not repeat exactly (:doc:`route-11`), so whether a run meets it
+  is a matter of which run: the flow cannot yet be said to rebuild route-12 from a clean
+  checkout. Not fixed in this session; a cure to try is a Metal5 routing blockage over the
+  straps' ends at the channel mouths, or routing the last attempt with the strap's nets' shapes
+  as obstructions.

@@ -269,7 +269,7 @@ parasitics and ideal clocks.
      - 
      - :doc:`route-11`
    * - route-12
-     - Whole base flow of ``b7ed163`` in the build folder from the tree stage; base sign-off (29 passed, ``record`` differs from route-10's); ECO rounds to round 5
+     - Whole base flow of ``b7ed163`` in the build folder from the tree stage, then ``make signoff``: base 29 and ECO revision 30 parts passed, ``record`` (differs from release 1.0's figures) and ``check-clock`` failed; a clean clone of the same flow stopped in routing on 14 Metal5 shorts
      - 8.333 and 8.039 (sign-off)
      - +0.359 at 8.333; +0.065 at 8.039
      - 0

@@ -128,14 +128,15 @@ release 1.0.1 stands. The figures below come from commits `8a96661` (route-11) a
   +0.359 ns at 8.333, 105.73 mW against 95.408); by sign-off it meets 8.039 ns before any ECO
   round (+0.065 ns, hold +0.035 ns), and its hand-off views read back in OpenSTA give the
   sign-off run's figures. Its ECO rounds touch 62 instances (round 3 removes 69 buffers and adds
-  60) and end at +0.215 ns by the flow; the revision's sign-off was still running when this was
-  written (`runs/route-12.rst`, `runs/route-12-signoff.txt`).
-- A `make signoff` on a clean clone of `cfde6cb` (route-12's flow) was started at 06:35 UTC and
-  was in its routing stage when this was written; release 1.1 needs that run to finish with
-  both configurations passing and its clock figures, better than 1.0's, stated here.
-- The ECO rounds report the co-located read path through the scaling lanes at each round's
-  start and end (`reports/scaling_<round>.rpt`), and `make read-views` / `make read-views-eco`
-  read the hand-off views back in OpenSTA (`scripts/read_views.tcl`).
+  60) and end at +0.215 ns by the flow. `make signoff` in the build folder then ran every part:
+  only `check-clock` among the own checks, and `record` in each configuration (29 and 30 parts
+  passed, `frozen` among them; ECO revision +0.215 ns at 8.039, hold +0.040 ns, 62 touched),
+  failed (`runs/route-12.rst`, `runs/route-12-signoff.txt`).
+- A `make signoff` on a clean clone of `cfde6cb` (route-12's flow) stopped in its routing stage
+  with 14 Metal5 shorts to a VSS strap at the mouth of RB channel 1, which two rounds of
+  routing the nets again did not clear; the same class stopped the build folder's run of
+  route-11. Release 1.1 therefore is not made: the flow does not yet rebuild route-12 from a
+  clean checkout every time, and release 1.0.1 stands.
 
 `make signoff` on this commit builds the candidate and fails while any project check or
 configuration fails.
