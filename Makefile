@@ -149,7 +149,7 @@ cts: $(B)/4_2_repair.odb
 
 # routing
 $(STAMPS)/global_route: FORCE $(B)/4_2_repair.odb
-	$(call stamp,flow/global_route.tcl $(COMMON_route) $(B)/4_2_repair.odb)
+	$(call stamp,flow/global_route.tcl flow/strap_slots.tcl $(COMMON_route) $(B)/4_2_repair.odb)
 $(B)/5_1_grt.odb: $(STAMPS)/global_route
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
 

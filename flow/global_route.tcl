@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 open_stage 4_2_repair
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
+# Block the strap layer's dead-end slots at the SRAMs' north and south edges (flow/strap_slots.tcl)
+source flow/strap_slots.tcl
+block_strap_slots $strap_layer
+
 # Reserve part of the lower layers for pin access and via landing
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -14,6 +18,7 @@ file delete -force $build/reports/congestion_5_1_grt.rpt
 pin_access
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $build/reports/congestion_5_1_grt.rpt
+check_routing_cell_height
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_slack 5_1_grt_before_repair

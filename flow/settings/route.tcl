@@ -4,6 +4,9 @@
 set min_route_layer Metal2
 set min_clock_layer Metal3
 set congestion_iterations 20
+# The global router's cell height (its grid in route-12's 5_1_grt: rows 7.2 um apart), used to
+# size the strap-slot blockages (flow/strap_slots.tcl); the stage stops if the cells are taller
+set routing_cell_height_um 7.2
 set routing_adjustments {Metal2 0.5 Metal3 0.05 Metal4 0.15 Metal5 0.05}
 set route_setup_margin_ns 0.05
 # Global-route repair keeps this share of each slew and capacitance limit in hand, since the
