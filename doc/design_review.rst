@@ -232,8 +232,13 @@ Found by runs
        The sixth attempt, route-12, keeps the trunk at the default rule and every trunk net one
        load under the fanout limit: routed 0.508 ns at slow and 0.274 ns at fast, insertion
        2.927 and 1.387 ns, SRAM lead up to 1.519 ns, better than route-10 on every figure and
-       still outside each target; the large gates' registers come last (route-12).
-     - Runs route-7 to route-12, clock-study-1, ``make check-clock``, sign-off ``clocks``
+       still outside each target; the large gates' registers come last (route-12). route-13,
+       the same flow rebuilt from a clean clone (release 1.1), routed 0.482 ns at slow and
+       0.248 ns at fast, insertion 2.823 and 1.307 ns, SRAM lead 0.714 to 1.275 ns: fast skew
+       and the SRAM lead meet their targets, slow skew and both insertions do not. A seventh
+       attempt (exp-13: one more stage for large gates, sub-taps of at most 64 registers) read
+       worse on its global routes at fast and in setup and was not routed (route-13).
+     - Runs route-7 to route-13, exp-13, clock-study-1, ``make check-clock``, sign-off ``clocks``
    * - F-8
      - The worst setup path of route-6 at 8.039 ns runs from ``mw_wready`` into the skid and
        ``mw_wdata`` enables. It holds no hold cell: the capture registers sit behind the drain

@@ -278,3 +278,33 @@ parasitics and ideal clocks.
      - 0 (router, routing rules and the kit's DRC deck)
      - 753,280
      - :doc:`route-12`
+   * - strap-slots-1
+     - route-12's stopped clean-clone database (``cfde6cb``) with the Metal5 strap-slot blockages added and the four nets of its short report routed again (4 threads)
+     - 8.333
+     - not timed
+     - not timed
+     - not timed
+     - 
+     - 0 (router), from 14 Metal5 shorts
+     - 
+     - :doc:`route-13`
+   * - route-13
+     - ``make signoff`` on a clean clone of ``7a4221a`` (8 threads, 10,499 s): base ``SIGNOFF PASS`` 29; ECO revision 29 passed, ``record`` failed until recorded; ``check-clock`` failed (3 items); then ``--record`` and ``--release``
+     - 8.333 and 8.039 (sign-off)
+     - +0.223 at 8.333; +0.069 at 8.039; ECO +0.150 at 8.039
+     - 0
+     - +0.050 fast (sign-off)
+     - 0 after layer assignment
+     - 0 (router, routing rules and the kit's DRC deck)
+     - 752,838
+     - :doc:`route-13`
+   * - exp-13
+     - route-13's stitched database, tree stage to global route with ``clock_gate_stages`` 4 and ``clock_gate_tap_sinks`` 64 (4 threads, scratch clone); clk skew 0.458 / 0.275 ns on the global routes
+     - 8.039
+     - -0.773 (global routes)
+     - -6.418
+     - +0.013 fast (global routes)
+     - 0
+     - not routed
+     - 
+     - :doc:`route-13`

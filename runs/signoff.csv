@@ -3,34 +3,34 @@ alness_sib,bench_conceal_latency_clocks,1
 alness_sib,bench_concealed_rate_pct,100
 alness_sib,bench_cycles,104972
 alness_sib,bench_stored_rate_pct,100
-alness_sib,cell_area_um2,719571
+alness_sib,cell_area_um2,752838
 alness_sib,core_area_um2,3.89136e+06
 alness_sib,die_area_um2,4.01562e+06
 alness_sib,excepted_endpoints,4220
 alness_sib,exceptions,14
-alness_sib,hold_slack_ns,0.034122
+alness_sib,hold_slack_ns,0.050172
 alness_sib,max_delays_ns,12
 alness_sib,period_ns,8.333
-alness_sib,power_mw,95.4082
-alness_sib,setup_slack_ns,0.036353
+alness_sib,power_mw,105.757
+alness_sib,setup_slack_ns,0.223285
 alness_sib,synth_cells,24602
 alness_sib,timed_endpoints,27300
-alness_sib,wire_length_um,4.1369e+06
+alness_sib,wire_length_um,4.27226e+06
 alness_sib_eco,bench_conceal_latency_clocks,1
 alness_sib_eco,bench_concealed_rate_pct,100
 alness_sib_eco,bench_cycles,105208
 alness_sib_eco,bench_stored_rate_pct,100
-alness_sib_eco,cell_area_um2,716233
+alness_sib_eco,cell_area_um2,753959
 alness_sib_eco,core_area_um2,3.89136e+06
 alness_sib_eco,die_area_um2,4.01562e+06
-alness_sib_eco,eco_cells_touched,101
+alness_sib_eco,eco_cells_touched,62
 alness_sib_eco,excepted_endpoints,4220
 alness_sib_eco,exceptions,14
-alness_sib_eco,hold_slack_ns,0.033202
+alness_sib_eco,hold_slack_ns,0.050114
 alness_sib_eco,max_delays_ns,12
 alness_sib_eco,period_ns,8.039
-alness_sib_eco,power_mw,98.7149
-alness_sib_eco,setup_slack_ns,0.097047
+alness_sib_eco,power_mw,109.435
+alness_sib_eco,setup_slack_ns,0.149656
 alness_sib_eco,synth_cells,24602
 alness_sib_eco,timed_endpoints,27300
-alness_sib_eco,wire_length_um,4.13811e+06
+alness_sib_eco,wire_length_um,4.27231e+06
