@@ -132,7 +132,12 @@ result +0.303 ns. Each round's ``equiv`` and ``rtl`` passed.
 Sign-off of the ECO revision (``make signoff``'s own run): 29 passed (``frozen`` among them),
 ``record`` failed against release 1.0's recorded figures (62 touched against 101, 109.43 against
 98.715 mW, cell area and wire length); setup +0.150 ns at 8.039 ns, hold +0.050 ns, 109.43 mW, IR
-drop 0.126%. The revision's figures were then recorded (``--record``, own ``--out``).
+drop 0.126%. The revision's figures were then recorded (``--record``, own ``--out``: 30 passed).
+
+Release runs (own ``--out``, after the figures were recorded): ``signoff run
+signoff/alness_sib.toml --release -j 6``: ``SIGNOFF PASS alness_sib: 30 passed``; the ECO
+configuration with ``--release -j 12``: ``SIGNOFF PASS alness_sib_eco: 31 passed``. Each notes
+that the kit's extra rules were not run, as for any release over 10,000 cells.
 
 Hand-off views of the base read back in OpenSTA (``scripts/read_views.tcl``, one session a run, by
 hand in the clone): ``func`` setup +0.223 ns and hold +0.222 ns at slow, hold +0.050 ns at fast;

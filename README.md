@@ -18,8 +18,8 @@ review. Run records are in `runs/`.
 The RTL is frozen at commit `0a6c75d` (see the specification, section RTL freeze). `make`
 builds release 1.1: run route-13, a `make signoff` on a clean clone of the flow of commit
 `7a4221a`, made its figures (Release 1.1 below). **Release 1.1's base is signed off at 120 MHz and
-its ECO revision at 124.4 MHz** (`--release`: `SIGNOFF PASS` on the base, the revision's as its
-section says). The clock tree check still fails on three items, so `make signoff` fails.
+its ECO revision at 124.4 MHz** (`--release`: `SIGNOFF PASS alness_sib: 30 passed` and `SIGNOFF PASS alness_sib_eco: 31
+passed`). The clock tree check still fails on three items, so `make signoff` fails.
 
 Release 1.0's figures, in the rest of this section and the table, come from run route-10 (the
 base) and run eco-1 (the 124.4 MHz revision), both made with the flow of commit `44818c1`, and
@@ -121,7 +121,9 @@ from run route-13 (`runs/route-13.rst`, `runs/route-13-signoff.txt`, picture `ru
   Its sign-off inside `make signoff` passed 29 parts (`frozen` among them; setup +0.150 ns at
   8.039 ns, hold +0.050 ns, 109.43 mW, IR drop 0.126%) and failed only `record`, against release
   1.0's recorded figures; after `--record`: `SIGNOFF PASS alness_sib_eco: 30 passed`.
-  ECO_RELEASE_LINE
+  Then `--release` (own `--out`, 12 jobs): `SIGNOFF PASS alness_sib_eco: 31 passed` (`frozen`,
+  `lock` and `record` among them; the same note on the kit's extra rules). Both revisions'
+  hand-off views read back in OpenSTA give their sign-off runs' figures.
 - The clock tree (`clock_tree_style trunk`, `flow/clock_trunk.tcl`; design in the floorplan page,
   section Designed trunk, and `runs/clock-study-1.rst`): a root buffer beside each clock pin
   (slow Liberty view: `clk` 0.0231 pF, `ring_clk` 0.0229 pF; release 1.0: 0.5446 and 0.4034),
