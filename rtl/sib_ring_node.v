@@ -270,9 +270,39 @@ module sib_ring_node #(
   // Measure the span that a picture change passes over
   wire [3:0] passed_span = current_picture - previous_picture;
 
+  // Mark the picture numbers that the writer has passed over
+  // A picture change marks every number between the previous and the current picture. A mark
+  // stays until the writer starts that number or the one before it, so that a bank written for a
+  // passed number, at any time, is released, while the banks of the pictures in flight and of the
+  // next picture are never marked.
+  reg [15:0] passed;
+  wire [15:0] passed_next;
+  wire [3:0] next_picture = current_picture + 4'd1;
+  genvar number;
+
+  generate
+    for (number = 0; number < 16; number = number + 1) begin : gen_passed
+      localparam [3:0] NUMBER = number;
+      wire [3:0] offset = NUMBER - previous_picture;
+      wire passed_over = picture_changed && offset != 4'd0 && offset < passed_span;
+      wire kept = picture_changed && (NUMBER == current_picture || NUMBER == next_picture);
+      assign passed_next[number] = passed_over || passed[number] && !kept;
+    end
+  endgenerate
+
+  always @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      passed <= 16'd0;
+    else
+      passed <= passed_next;
+
+  // A BANK_PICTURE write of a passed number leaves the bank released
+  wire written_passed = passed_next[payload_data[3:0]];
+
   // Configuration banks
   // Every register has its own clock gate, which opens for one clock on a ring write to it. The
-  // valid bit's gate also opens when the bank is released, and a write in that clock wins.
+  // valid bit's gate also opens when the bank is released, and a write in that clock wins unless
+  // its number is passed.
   genvar bank;
   genvar entry;
 
@@ -289,11 +319,12 @@ module sib_ring_node #(
       reg [31:8] coloc_base;
       reg [31:8] motion_base;
 
-      // Release the bank when its picture drains or a picture change passes over it
+      // Release the bank when its picture drains, when a picture change passes over it, and in
+      // any clock in which its number is marked passed
       wire [3:0] passed_offset = picture - previous_picture;
       wire drained_hit = drained_pulse && picture == drained_picture;
       wire passed_hit = picture_changed && passed_offset != 4'd0 && passed_offset < passed_span;
-      wire release_bank = valid && (drained_hit || passed_hit);
+      wire release_bank = valid && (drained_hit || passed_hit || passed[picture]);
 
       // Run the bank clocks while the core is in reset, so that the bank registers see a clock
       // edge with their reset asserted even where the reset's own edge came before power-up.
@@ -329,7 +360,7 @@ module sib_ring_node #(
         if (!reset_n)
           valid <= 1'b0;
         else
-          valid <= picture_write && payload_data[8];
+          valid <= picture_write && payload_data[8] && !written_passed;
 
       always @(posedge picture_clock or negedge reset_n)
         if (!reset_n)
