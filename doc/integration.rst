@@ -342,7 +342,10 @@ Programming sequence
    picture's number and the valid bit.
 #. Before each picture's last CTU row starts, commit the next picture's configuration in the
    other bank. The fetch loads the next picture's first row from it during that last row.
-#. Rewrite a bank only after ``STATUS`` reports its picture drained.
+#. Rewrite a bank only after ``STATUS`` reports it released (its picture drained, or its number
+   passed over by a picture lost whole).
+#. Read ``BANK_PICTURE`` back after writing it. If its valid bit is clear, the writer has passed
+   that number: write the bank again for the next number.
 
 Motion write-back of picture ``p`` becomes the co-located motion of later pictures. Give each
 picture's ``MOTION_BASE`` a region of 510 x 256 bytes that no bank still uses as

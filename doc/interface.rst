@@ -332,7 +332,10 @@ Requests that meet
      - The reader takes the validity word from the commit in the same clock, without a VB read.
    * - Ring write to a bank that a unit is using
      - The write takes effect when it crosses. Which regions of a picture in flight use the old
-       or the new value is free. You must rewrite a bank only when its picture has drained.
+       or the new value is free. You must rewrite a bank only when it is released.
+   * - Ring write of ``BANK_PICTURE`` in the clock of a release of that bank
+     - The write takes effect, unless its number is passed (Specification, Configuration banks):
+       a write of a passed number, in that clock or any other, leaves the bank released.
    * - Ring write of ``BANK_PICTURE`` that makes both banks valid with one number
      - Bank 0 is used.
    * - Counter read while the counter counts

@@ -244,13 +244,17 @@ works on: the fetch the picture it fetches for, the concealment unit each region
 reader its picture, and the motion writer each entry's picture. If both banks are valid with the
 same number, bank 0 is used. A unit that finds no bank for its picture waits.
 
-The block releases a bank (clears its valid bit) when the bank's picture drains, and when the
-writer starts a picture whose number passes over the bank's number, so that a picture that was
-lost whole does not leave a stale bank for a later picture with the same number. A ring write of
-``BANK_PICTURE`` in the same clock as a release takes effect.
+The block releases a bank (clears its valid bit) when the bank's picture drains, and in any
+clock in which the bank's number is *passed*. A picture start passes over every number between
+the previous picture's and its own, and such a number stays passed until the writer starts it or
+the number before it. A ring write of ``BANK_PICTURE`` with a passed number leaves the bank
+released, whenever it comes; any other ``BANK_PICTURE`` write in the same clock as a release
+takes effect. So a picture lost whole leaves no stale bank for a later picture with the same
+number, while the banks of the pictures in flight and of the next picture are kept.
 
 You commit picture ``p + 1``'s bank before picture ``p``'s last CTU row starts, and rewrite a
-bank only when ``STATUS`` shows it released.
+bank only when ``STATUS`` shows it released. A bank that reads released just after its
+``BANK_PICTURE`` write was written for a picture lost whole: write it for the next number.
 
 Latency and throughput
 ----------------------
@@ -338,8 +342,10 @@ left open:
 - A slot is held from the commit of a CTU with stored regions. Held from the first stored record,
   a CTU cut short in its first region holds its slot for ever and deadlocks the writer.
 - The fetch chooses the next picture when it issues that picture's first burst, and the block
-  releases banks whose picture drained or was passed over. Otherwise a jump by two stalls the
-  fetch on a bank that was cleared, or a later picture with the same number uses a stale bank.
+  releases banks whose picture drained or whose number is passed, whenever the bank was written.
+  Otherwise a jump by two stalls the fetch on a bank that was cleared, or a bank written late for
+  a picture lost whole stays valid: a later picture with the same number uses it, and two such
+  banks leave no bank for the pictures that follow.
 - The reader has priority on VB and takes a waiting CTU's validity word from the commit. Without
   the bypass a concealed record leaves 5 clocks after its turn, and with the writer first on VB
   3 clocks after it.
