@@ -272,12 +272,13 @@ module sib_ring_node #(
 
   // Mark the picture numbers that the writer has passed over
   // A picture change marks every number between the previous and the current picture. A mark
-  // stays until the writer starts that number or the one before it, so that a bank written for a
-  // passed number, at any time, is released, while the banks of the pictures in flight and of the
-  // next picture are never marked.
+  // stays until the writer starts that number or one of the two before it, so that a bank written
+  // for a passed number, at any time, is released. With two banks the software commits at most
+  // two numbers ahead of the writer, and those are never marked.
   reg [15:0] passed;
   wire [15:0] passed_next;
   wire [3:0] next_picture = current_picture + 4'd1;
+  wire [3:0] second_picture = current_picture + 4'd2;
   genvar number;
 
   generate
@@ -285,7 +286,8 @@ module sib_ring_node #(
       localparam [3:0] NUMBER = number;
       wire [3:0] offset = NUMBER - previous_picture;
       wire passed_over = picture_changed && offset != 4'd0 && offset < passed_span;
-      wire kept = picture_changed && (NUMBER == current_picture || NUMBER == next_picture);
+      wire kept = picture_changed && (NUMBER == current_picture || NUMBER == next_picture
+                                      || NUMBER == second_picture);
       assign passed_next[number] = passed_over || passed[number] && !kept;
     end
   endgenerate
