@@ -318,13 +318,13 @@ reset alone leaves the core, the picture in flight and the configuration untouch
 Fabric requirements
 -------------------
 
-The 8-clock bound on a concealed record holds only if the co-located row arrives in time. The
-fetch keeps up to four read bursts of 16 beats outstanding, and the reader needs a row of 480
-beats every 1,920 clocks at full rate. The fabric must therefore accept four outstanding read
-bursts and return the first beat of a burst within 200 clocks of its address, with no more than
-one idle clock between beats on average. The motion writer keeps up to four write bursts
-outstanding and needs 480 beats every 1,920 clocks, so its share of the write fabric is a
-quarter of the port's bandwidth.
+The 8-clock bound on a concealed record holds only if the co-located row arrives in time. The fetch
+keeps up to four read bursts of 16 beats outstanding, and the reader needs a row of 480 beats every
+1,920 clocks at full rate. The fabric must therefore accept four outstanding read bursts and return
+the first beat of a burst within 200 clocks of the first clock in which ``cr_arvalid`` presents its
+address, with no more than one idle clock between beats on average. The motion writer keeps up to
+four write bursts outstanding and needs 480 beats every 1,920 clocks, so its share of the write
+fabric is a quarter of the port's bandwidth.
 
 Both ports use a single ID, INCR bursts of 16 beats of 16 bytes, and addresses aligned to 256
 bytes.

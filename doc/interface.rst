@@ -37,7 +37,8 @@ the order of the first four groups, each bus in ascending bit order.
      - in
      - 4
      - ``clk``
-     - Picture number, stepped once per picture by the entropy decoder
+     - Picture number. The entropy decoder steps it by one, or by two after a picture lost
+       whole, and any other step is forbidden. After a core reset any number may start.
    * - ``ri_sos``, ``ri_indep``, ``ri_err``
      - in
      - 1
@@ -207,7 +208,8 @@ follow in the next clock.
      - Write data, most significant byte first. Forwarded unchanged.
    * - 8 to 11
      - Read data, most significant byte first. For a read to this node, the node replaces these
-       bytes with the register's value. Otherwise they are forwarded unchanged.
+       bytes with the register's value, and the bytes of a cut read that pass are replaced as in
+       a whole frame. Otherwise they are forwarded unchanged.
 
 The table below gives the timing of an access, with ``E`` the ``ring_clk`` edge that samples
 byte 0, so that byte ``k`` is sampled at ``E + k``.
@@ -257,10 +259,10 @@ address returns 0.
    * - 0x0001
      - ``STATUS``
      - RO
-     - 0
+     - 0x00001000
      - [3:0] number of the last drained picture, [4] a picture has drained since reset,
-       [8] bank 0 valid, [9] bank 1 valid (cleared when the bank is released), [12] writer
-       discarding
+       [8] bank 0 valid, [9] bank 1 valid (cleared when the bank is released), [12] writer in
+       discard mode (while a complete picture's records are dropped, the mode in which it ended)
    * - 0x0010
      - ``ERROR_RECORDS``
      - RO
@@ -275,7 +277,7 @@ address returns 0.
      - ``CONCEALED_REGIONS``
      - RO
      - 0
-     - Regions sent concealed
+     - Regions sent concealed, counted as each region's first record leaves ``ro_``
    * - 0x0013
      - ``READ_ERRORS``
      - RO
@@ -300,12 +302,12 @@ address returns 0.
      - ``BANK_COLOC_BASE``
      - RW
      - 0
-     - Byte address of the co-located motion, bits 7:0 ignored
+     - Byte address of the co-located motion, bits 7:0 ignored and read 0
    * - 0x0102 + 0x100 b
      - ``BANK_MOTION_BASE``
      - RW
      - 0
-     - Byte address for the motion write-back, bits 7:0 ignored
+     - Byte address for the motion write-back, bits 7:0 ignored and read 0
    * - 0x0140 + 0x100 b + 16 L + i
      - ``BANK_FACTOR``
      - RW
@@ -337,7 +339,8 @@ Requests that meet
      - The write takes effect, unless its number is passed (Specification, Configuration banks):
        a write of a passed number, in that clock or any other, leaves the bank released.
    * - Ring write of ``BANK_PICTURE`` that makes both banks valid with one number
-     - Bank 0 is used.
+     - Bank 0 is used from then on. Which rows and regions of a picture in flight use bank 1's
+       values is free.
    * - Counter read while the counter counts
      - The read returns the value at the ``clk`` edge at which it is sampled. An increment in
        that clock is seen by the next read. No increment is lost.

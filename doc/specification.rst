@@ -202,24 +202,28 @@ Fetch
 
 For picture ``p`` and CTU row ``y``, the fetch issues 30 read bursts of 16 beats, one per CTU in
 column order, at ``COLOC_BASE + 256 (30 y + x)``. Beat ``k`` of CTU column ``x`` is the entry of
-region ``k`` and is written to row buffer entry ``16 x + k``. The fetch works on one row at a
-time with up to four bursts outstanding, and ``cr_rready`` is low in the second clock after
-each burst's last beat to free the row buffer port. A beat whose ``cr_rresp`` is not OKAY is stored
-with ``available`` cleared, so its entry is not usable, and counts in ``READ_ERRORS``.
+region ``k`` and is written to row buffer entry ``16 x + k``. The fetch works on one row at a time
+with up to four bursts outstanding. ``cr_rready`` is low for one clock, at the second rising edge
+after the edge that takes a burst's last beat, to free the row buffer port. A beat whose
+``cr_rresp`` is not OKAY is stored with ``available`` cleared, so its entry is not usable, and
+counts in ``READ_ERRORS``.
 
 Row buffers alternate. The fetch fills one while the concealment unit reads the other, and it
 starts a row as soon as the concealment unit has finished the row that used that buffer before.
 So the fetch runs one row ahead. During a picture's last row it loads row 0 of the next picture,
 whose number it takes, when it issues that row's first burst, from the other configuration bank
 (the valid bank whose picture number is not the current one). If the next picture that the
-writer starts has another number, the row is fetched again for the right picture once its
-bursts in flight have finished.
+writer starts has another number, the fetch issues the rest of the guessed row, then fetches
+row 0 again for the right picture.
 
 After ``rst_n`` the fetch waits for the writer's first picture.
 
-With a fabric that accepts four outstanding bursts and returns the first beat within 200 clocks,
-a row of 480 beats is fetched in under 1,100 clocks, against the 1,920 clocks in which the reader
-sends a row at full rate. This is a requirement on the fabric, stated in :doc:`integration`.
+With a fabric that accepts four outstanding bursts, returns each first beat within 200 clocks and
+leaves one idle clock between beats, each burst holds one of the four places for about 232 clocks
+(200 to its first beat, 32 for its beats). A row's 30 bursts then go in eight rounds, and its last
+beat arrives about 7 x 232 + 200 + 64 = 1,888 clocks after its first address, under 1,900 clocks
+against the 1,920 in which the reader sends a row at full rate. This is a requirement on the fabric,
+stated in :doc:`integration`.
 
 Motion writer
 -------------
@@ -247,10 +251,10 @@ same number, bank 0 is used. A unit that finds no bank for its picture waits.
 The block releases a bank (clears its valid bit) when the bank's picture drains, and in any
 clock in which the bank's number is *passed*. A picture start passes over every number between
 the previous picture's and its own, and such a number stays passed until the writer starts it or
-the number before it. A ring write of ``BANK_PICTURE`` with a passed number leaves the bank
+one of the two numbers before it. A ring write of ``BANK_PICTURE`` with a passed number leaves the bank
 released, whenever it comes; any other ``BANK_PICTURE`` write in the same clock as a release
 takes effect. So a picture lost whole leaves no stale bank for a later picture with the same
-number, while the banks of the pictures in flight and of the next picture are kept.
+number, while the banks of the pictures in flight and of the next two numbers are kept.
 
 You commit picture ``p + 1``'s bank before picture ``p``'s last CTU row starts, and rewrite a
 bank only when ``STATUS`` shows it released. A bank that reads released just after its
@@ -259,13 +263,15 @@ bank only when ``STATUS`` shows it released. A bank that reads released just aft
 Latency and throughput
 ----------------------
 
-A record's *turn* starts in the clock after the previous record left ``ro_``, in the clock in
-which its CTU was committed, or in the clock after the last beat of its CTU row's co-located
+A record's *turn* starts in the clock after the previous record left ``ro_``, 3 clocks after ``ri_``
+takes the record that completes, cuts short or skips its CTU (one clock later for each CTU that the
+same record commits before it), or in the clock after the last beat of its CTU row's co-located
 entries arrived, whichever is latest, with ``ro_ready`` high. A concealed record leaves within 8
-clocks of its turn. Because the concealed result of its region is already waiting, it leaves 2
-clocks after a commit (merge select, then the ``ro_`` register), and 3 clocks after a row's last
-beat. The fabric requirement in :doc:`integration` keeps the row ahead of the reader, so the last
-case arises only at the first picture after a reset and when a next-picture guess was wrong.
+clocks of its turn. When the reader waits for a CTU, the writer has committed it by then. Because
+the concealed result of its region is already waiting, the record leaves 2 clocks after the commit
+(merge select, then the ``ro_`` register), and 3 clocks after a row's last beat. The fabric
+requirement in :doc:`integration` keeps the row ahead of the reader, so the last case arises only at
+the first picture after a reset and when a next-picture guess was wrong.
 
 With ``ro_ready`` high and the input ahead of the output, the block sends one record a clock,
 stored or concealed. The bench measures ``stored_rate_pct`` and ``concealed_rate_pct`` over the
@@ -347,13 +353,14 @@ left open:
   a picture lost whole stays valid: a later picture with the same number uses it, and two such
   banks leave no bank for the pictures that follow.
 - The reader has priority on VB and takes a waiting CTU's validity word from the commit. Without
-  the bypass a concealed record leaves 5 clocks after its turn, and with the writer first on VB
-  3 clocks after it.
+  the bypass a concealed record leaves 5 clocks after the commit, and with the writer first on
+  VB 3 clocks after it.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0a6c75d``, the last commit that changed ``rtl/``. The runs of the
-first full pass (route-3 to route-6 in ``runs/``) asked for no RTL change: each miss they found
-was in the floorplan, the clock tree or the repair after routing. From here an RTL change needs a
-reason from a report, a review or a failing test, and the timing ECO to 124.4 MHz changes no RTL.
+The RTL is frozen at commit ``612952b``, the last commit that changed ``rtl/``. Its one change
+since release 1.1 (RTL of ``0a6c75d``) is the release of banks with a passed number, which a
+failing test asked for. Layout runs have asked for no RTL change: each miss they found was in the
+floorplan, the clock tree or the repair after routing. An RTL change needs a reason from a report,
+a review or a failing test, and the timing ECO to 124.4 MHz changes no RTL.
