@@ -45,16 +45,23 @@ Unit message model
 records of any CTU address and flags whose picture number stays or steps on. It also holds the
 record buffer slots, the validity bitmap with its two picture halves, the reader, the concealment
 unit with its two results ahead of the merge, the fetch with its two row buffers and its
-next-picture prediction, and the two configuration banks. A host writes an empty bank for a
-picture in flight that has none, and once every picture in flight has its bank, for one of the
-next two picture numbers. Each step of a unit is one atomic rule, and a message that its receiver
-does not expect in its state is an error. The model checks that:
+next-picture prediction, the two configuration banks and the ring node's marks of passed numbers.
+A host follows the programming sequence of :doc:`integration`. It writes the number that it
+expects next into a bank that ``STATUS`` shows released, reads ``BANK_PICTURE`` back, and goes on
+to the following number. A bank that reads released after its write therefore takes the following
+number at the next write. The write can land at any point, also after the writer has passed its
+number, for example after a picture lost whole. A record that ends the writer's picture waits
+until the host has written that picture's bank. Each step of a unit is one atomic rule, and a
+message that its receiver does not expect in its state is an error. The model checks that:
 
 - each CTU is committed once and in order, and the reader sends it once, in order, with the
   validity word that the writer committed,
 - a stored region is read from a slot that still holds that CTU's records,
 - the concealment results arrive in the reader's order, each from a row buffer that holds its
   picture and row, and with a bank held for that picture,
+- the fetch and the concealment never use a bank written for an earlier picture with the same
+  number,
+- a ``BANK_PICTURE`` write for a picture in flight or still to come is never left released,
 - the writer never runs two pictures ahead of the reader,
 - no state is reached in which no unit can move (deadlock).
 
@@ -62,12 +69,15 @@ It runs at two sizes. The first has 2 slots, CTUs in 2 rows of 2, 2 regions of 2
 and 4 picture numbers that step by one, with a host that may write the bank of the picture after
 next. The second lets ``ri_pic`` jump by two and cuts the picture to 1 slot and 1 column of 2 CTUs,
 because the first size with jumps had explored 31 million states without finishing when the
-5-minute limit ended it.
+5-minute limit ended it. With 4 numbers, a host more than one picture behind the writer would
+write numbers of the next lap, which is why a picture cannot end before its bank is written.
 
 The model leaves out the AXI4 ports (a row buffer fill is one step), the motion writer and MS (a
 picture is drained when its last region has been sent), record payloads, counters, resets and the
 ring crossing (a bank write is one step). A run of skipped CTUs and the end of a picture are
-committed in one step, which the reader observes through the commit bypass of each CTU.
+committed in one step, which the reader observes through the commit bypass of each CTU. The ring
+node takes a picture start one step after the writer, because ``picture_changed`` follows the
+start by a clock, and other units and the host can take any number of steps in between.
 
 Reader pipeline model
 ---------------------
@@ -98,9 +108,9 @@ Results
 -------
 
 ``make model`` runs ``model/run_models.sh``, which builds each model with rumur, compiles it with
-``cc -O2 -mcx16`` and runs it with 3 threads and a limit of 5 minutes. A run that does not finish,
+``cc -O2 -mcx16`` and runs it with 2 threads and a limit of 5 minutes. A run that does not finish,
 a cover that no passing run reaches, or a rejected design that does not fail, fails the script.
-It is not part of CI. The run with the bank release rule of the RTL in the message model gave:
+It is not part of CI. A run of the script with the bank release rule of the RTL gave:
 
 .. list-table::
    :header-rows: 1
@@ -110,28 +120,29 @@ It is not part of CI. The run with the bank release rule of the RTL in the messa
      - Time
      - Verdict
    * - Unit messages
-     - 6,718,754
-     - 48 s
+     - 5,609,297
+     - 82 s
      - No error
    * - Unit messages, picture number jumps
-     - 2,925,788
-     - 15 s
+     - 4,453,621
+     - 49 s
      - No error
    * - Reader pipeline, one region a clock
      - 469,000
-     - 5 s
+     - 12 s
      - No error
    * - Reader pipeline, one region every two clocks
      - 486,684
-     - 5 s
+     - 13 s
      - No error
    * - Reader pipeline, commit with the last word in the hold register
      - 468,856
-     - 6 s
+     - 12 s
      - No error
 
 Every rejected design in the table below failed with its expected counterexample in the same
-run, and the whole script took 2 minutes 41 seconds.
+run, and the whole script took 5 minutes 18 seconds. States and times at an error vary from run
+to run with the 2 threads; those of passing runs do not.
 
 Decisions
 ---------
@@ -160,12 +171,32 @@ to show its counterexample.
      - If it chose at the end of the previous row, it could take the number of a bank that is
        then cleared, because the writer jumped past that number. It waits for that bank for ever
        and the concealment unit waits for the row (deadlock).
-   * - The block clears the valid bit of a bank when its picture drains
-     - A drained bank stays valid with its old number, and a later picture with that number is
-       fetched and scaled with the old configuration before the host rewrites it.
-   * - When the writer starts a picture, the block clears the valid bit of a bank that was
-       written for a number that the writer has passed
-     - As above, with the bank of a picture that was lost.
+   * - The block releases a bank when its picture drains
+     - A drained bank stays valid. The host, which writes only a bank that ``STATUS`` shows
+       released, never writes it again, and once both banks are kept the next picture waits for
+       a bank for ever (deadlock).
+   * - The block releases a valid bank whose number is passed, and a ``BANK_PICTURE`` write of a
+       passed number leaves the bank released
+     - If a passed number released no bank, a bank written for a picture that was lost stays
+       valid, and a later picture with that number is fetched with it.
+   * - A number stays passed, in any clock, until the writer starts it or one of the two numbers
+       before it
+     - If a start cleared the marks of its own number and the next one only
+       (``MARK_KEPT_AHEAD`` = 1), a write for a number passed a lap earlier would be dropped
+       while it is two numbers ahead. Picture 0 starts and the stream jumps to 2, marking 1.
+       After picture 3 the host writes a bank for 1, which is then the picture after next
+       because pictures 2 and 3 have drained while picture 0 waits to start. The write leaves
+       the bank released, the host goes on to 2, and picture 1 would wait for a bank for ever
+       (1,487,278 states, 13 s).
+
+       If the release came only in the clock of the picture change, and only for a bank valid in
+       that clock, with a write in that clock taking effect, a write that lands after the start
+       leaves its bank valid. Picture 0 starts and the stream jumps to 2, losing 1 whole. The
+       host's write of bank 1 for 1 lands after the start of 2. Pictures 2 and 3 follow, the
+       stream jumps from 3 to 1, and picture 1 is fetched with the bank of the lost picture. With
+       the check of the bank's picture off (``CHECK_BANK_OWNER``), the stream jumps from 0 to 2
+       and from 2 to 0, the writes for 1 and 3 both land after the starts that passed them, and
+       picture 0 finds no bank (deadlock).
    * - The reader is first on VB
      - With the writer first, a run of skipped CTUs committed one a clock holds off the read of
        the next CTU's validity word, and a concealed record leaves 3 clocks after its turn.
@@ -181,21 +212,19 @@ and finds row 0 of another picture in its row buffer, it asks the fetch to fetch
 fetch drops both row buffers and starts at row 0 of that picture. The model checks this path with
 a host that writes the bank of the picture after next.
 
-The block releases every valid bank whose number lies strictly between the previous and the
-newly started picture (modulo 16), at each start that ends a picture. The message model applies
-the same rule modulo its 4 picture numbers. A picture number steps by one or jumps by two, so a
-start passes over at most one number, and the previous picture, the number passed over and the
-new picture stay distinct modulo 4. The model also asserts that a start never passes over the
-bank of a picture in flight. That assertion fails, as it should, when the rule is widened to
-offset 0 and so releases the previous picture's bank (95 states). Both sizes reached exactly the
-states and cover counts of the earlier, wider rule (a waiting bank 1 or 2 numbers behind the
-started picture), so at these sizes the two rules release the same banks and the model check
-found no counterexample.
+The message model uses the rule of the RTL, modulo its 4 picture numbers where the RTL counts
+modulo 16. At each start that ends a picture, the ring node marks every number strictly between
+the previous and the new picture, clears the marks of the new number and the two after it, and
+releases every valid bank whose number is passed over or marked. A ``BANK_PICTURE`` write of a
+marked number leaves the bank released, and any other write to a released bank makes it valid. A
+picture number steps by one or jumps by two, so a start passes over at most one number, and the
+previous picture, the number passed over and the new picture stay distinct modulo 4. The model
+also asserts that a start never passes over the bank of a picture in flight.
 
 Counterexamples as bench cases
 ------------------------------
 
-Each counterexample is a case of the top-level bench:
+Each counterexample of a rejected design is a case of the top-level bench:
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +241,9 @@ Each counterexample is a case of the top-level bench:
      - ``test=pictures`` (five pictures through two banks, ``STATUS`` checked)
    * - Bank kept for a passed number
      - ``test=pictures`` (bank for 10 released when 11 starts)
+   * - Bank written after the start that passed its number
+     - ``test=pictures`` (picture 13 lost whole with its bank written after the start of 14 and
+       13 again sixteen numbers later, and pictures 1 and 4 lost whole with late bank writes)
    * - No commit bypass, writer first on VB
      - ``test=skip`` (losses resolved while the reader is drained, latency at most 8)
 

@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 models=$root/model/murphi
 work=$root/build/model/murphi
-threads=3
+threads=2
 limit=300
 failures=0
 mkdir -p "$work"
@@ -130,9 +130,15 @@ check_covers sib_reader_pipe.m
 run messages_vb_parity_from_number sib_messages.m "validity read differs from the committed word" \
     VB_PARITY_FROM_NUMBER=true PICTURE_JUMP=true NSLOT=1 COLS=1 NCTU=2
 run messages_slot_from_first_store sib_messages.m "deadlock" SLOT_HELD_FROM_FIRST_STORE=true
-run messages_bank_kept_after_drain sib_messages.m "bank not held for its picture" BANK_KEPT_AFTER_DRAIN=true
+run messages_bank_kept_after_drain sib_messages.m "deadlock" BANK_KEPT_AFTER_DRAIN=true
 run messages_bank_kept_after_pass sib_messages.m "bank not held for its picture" \
     BANK_KEPT_AFTER_PASS=true PICTURE_JUMP=true NSLOT=1 COLS=1 NCTU=2
+run messages_mark_kept_one_ahead sib_messages.m "bank write for a coming picture left released" \
+    MARK_KEPT_AHEAD=1 PICTURE_JUMP=true NSLOT=1 COLS=1 NCTU=2
+run messages_release_at_change_only sib_messages.m "bank not held for its picture" \
+    RELEASE_PASSED_AT_CHANGE_ONLY=true PICTURE_JUMP=true NSLOT=1 COLS=1 NCTU=2
+run messages_release_at_change_only_unchecked sib_messages.m "deadlock" \
+    RELEASE_PASSED_AT_CHANGE_ONLY=true CHECK_BANK_OWNER=false PICTURE_JUMP=true NSLOT=1 COLS=1 NCTU=2
 run messages_fetch_chooses_at_row_end sib_messages.m "deadlock" \
     FETCH_CHOOSES_AT_ROW_END=true PICTURE_JUMP=true NSLOT=1 COLS=1 NCTU=2
 run reader_pipe_no_bypass sib_reader_pipe.m "concealed record late after its turn" NO_COMMIT_BYPASS=true

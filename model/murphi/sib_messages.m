@@ -17,7 +17,13 @@ const
   SLOT_HELD_FROM_FIRST_STORE: false;
   BANK_KEPT_AFTER_DRAIN: false;
   BANK_KEPT_AFTER_PASS: false;
+  RELEASE_PASSED_AT_CHANGE_ONLY: false;
   FETCH_CHOOSES_AT_ROW_END: false;
+  -- a start clears the marks of its own number and of this many numbers after it
+  MARK_KEPT_AHEAD: 2;
+
+  -- off to let a stale bank run on into the deadlock that it causes
+  CHECK_BANK_OWNER: true;
 
 type
   Ctu: 0..NCTU-1;
@@ -80,6 +86,17 @@ var
   -- pictures started and not yet finished by the reader
   flight_count: PicCount;
   flight_pic: array [Bit] of Pic;
+
+  -- ring node's marks of the numbers that the writer has passed
+  passed: array [Pic] of boolean;
+  change_pending: boolean;
+  change_previous: Pic;
+
+  -- host, with the distance of its next number from the writer's picture
+  h_next: Pic;
+  h_lead: -1..3;
+  h_reading: boolean;
+  h_bank: Bit;
 
   -- shared tables
   slot_busy: array [Slot] of boolean;
@@ -257,20 +274,40 @@ begin
   return offset != 0 & offset < (pic + NPIC - previous) % NPIC;
 end;
 
+-- Mark the numbers that a start passes over, and clear the marks of the started number and the
+-- one after it, as the ring node's passed_next
+procedure MarkPassed(previous: Pic; pic: Pic);
+begin
+  for number: Pic do
+    passed[number] := PassedOver(number, previous, pic)
+      | passed[number] & number != pic & number != (pic + 1) % NPIC
+        & (MARK_KEPT_AHEAD < 2 | number != (pic + 2) % NPIC);
+  endfor;
+end;
+
+function MarksPassed(): boolean;
+begin
+  return !RELEASE_PASSED_AT_CHANGE_ONLY & !BANK_KEPT_AFTER_PASS;
+end;
+
+procedure ReleaseBank(k: Bit);
+begin
+  bank[k].state := K_EMPTY;
+  undefine bank[k].pic;
+end;
+
 procedure StartPicture(pic: Pic);
-var passed: array [Bit] of boolean;
 begin
   for ctu: Ctu do
     assert !g_committed[1 - w_seq][ctu] "writer starts a picture two ahead of the reader";
   endfor;
 
-  -- find the valid banks that a start ending a picture passes over
-  for k: Bit do
-    passed[k] := false;
-    if w_has & BankValid(k) then
-      passed[k] := PassedOver(bank[k].pic, w_pic, pic);
-    endif;
-  endfor;
+  -- a start that ends a picture reaches the ring node in the next clock
+  if w_has then
+    change_pending := true;
+    change_previous := w_pic;
+    h_lead := h_lead - (pic + NPIC - w_pic) % NPIC;
+  endif;
 
   w_has := true;
   w_pic := pic;
@@ -281,19 +318,9 @@ begin
   flight_pic[flight_count] := pic;
   flight_count := flight_count + 1;
 
-  -- clear a passed bank, so that it cannot serve a later picture with the same number, and take
-  -- the bank written for this number
+  -- take the bank written for this number
   for k: Bit do
-    if passed[k] then
-      cover true "bank of a passed picture cleared";
-      assert bank[k].state != K_INUSE "bank of a picture in flight passed over";
-      if BANK_KEPT_AFTER_PASS then
-        bank[k].state := K_DONE;
-      else
-        bank[k].state := K_EMPTY;
-        undefine bank[k].pic;
-      endif;
-    elsif bank[k].state = K_WAITING & bank[k].pic = pic then
+    if bank[k].state = K_WAITING & bank[k].pic = pic then
       bank[k].state := K_INUSE;
     endif;
   endfor;
@@ -367,6 +394,14 @@ begin
   endif;
 end;
 
+-- Hold off a record that ends the writer's picture until the host has written that picture's
+-- bank, as the programming sequence asks. With 4 numbers, a host further behind would write
+-- numbers of the next lap.
+function HostReady(): boolean;
+begin
+  return h_lead >= 1;
+end;
+
 function SourcePicture(pic: Pic): boolean;
 begin
   if !w_has then
@@ -428,7 +463,7 @@ end;
 
 ruleset pic: Pic; ctu: Ctu; kind: Kind do
   rule "writer takes a record"
-    w_mode = W_READY & SourcePicture(pic)
+    w_mode = W_READY & !change_pending & SourcePicture(pic) & (HostReady() | w_has & pic = w_pic)
   ==>
   begin
     held_pic := pic;
@@ -440,7 +475,8 @@ ruleset pic: Pic; ctu: Ctu; kind: Kind do
 end;
 
 rule "writer resumes"
-  (w_mode = W_STORE & !slot_busy[w_commit % NSLOT]) | (w_mode = W_END & flight_count < 2)
+  !change_pending
+  & ((w_mode = W_STORE & !slot_busy[w_commit % NSLOT]) | (w_mode = W_END & flight_count < 2))
 ==>
 begin
   cover w_mode = W_STORE "writer waits for a slot";
@@ -448,43 +484,83 @@ begin
   Advance();
 end;
 
--- Host
+-- Ring node
 
-function HostMayWrite(pic: Pic): boolean;
+-- Mark the numbers that the start passes over, and release every valid bank whose number is
+-- passed. The RTL does this in the clock after the start (picture_changed), so a host write can
+-- land between the start and this step.
+rule "ring node takes a picture change"
+  change_pending
+==>
+var released: boolean;
 begin
-  if !w_has then
-    return false;
-  endif;
   for k: Bit do
-    if (bank[k].state = K_WAITING | bank[k].state = K_INUSE) & bank[k].pic = pic then
-      return false;
+    if BankValid(k) then
+      released := PassedOver(bank[k].pic, change_previous, w_pic);
+      if MarksPassed() & passed[bank[k].pic] then
+        released := true;
+      endif;
+      if released then
+        cover true "bank of a passed picture released";
+        assert bank[k].state != K_INUSE "bank of a picture in flight passed over";
+        if BANK_KEPT_AFTER_PASS then
+          bank[k].state := K_DONE;
+        else
+          ReleaseBank(k);
+        endif;
+      endif;
     endif;
   endfor;
-  if InFlight(pic) then
-    return BankFor(pic) < 0;
+  if MarksPassed() then
+    MarkPassed(change_previous, w_pic);
   endif;
-
-  -- write a later picture's bank only once the pictures in flight have theirs
-  for i: Bit do
-    if i < flight_count & BankFor(flight_pic[i]) < 0 then
-      return false;
-    endif;
-  endfor;
-  return pic = (w_pic + 1) % NPIC | pic = (w_pic + 2) % NPIC;
+  change_pending := false;
+  undefine change_previous;
 end;
 
-ruleset k: Bit; pic: Pic do
-  rule "host writes a free bank"
-    (bank[k].state = K_EMPTY | bank[k].state = K_DONE) & HostMayWrite(pic)
+-- Host
+
+-- A write one number behind the writer that finds no picture in flight is for a lost picture, so
+-- a bank that it leaves valid is stale.
+procedure WriteBank(k: Bit; pic: Pic);
+begin
+  if MarksPassed() & passed[pic] then
+    assert h_lead < 0 & !InFlight(pic) "bank write for a coming picture left released";
+    cover true "write of a passed number leaves the bank released";
+  elsif InFlight(pic) then
+    bank[k].pic := pic;
+    bank[k].state := K_INUSE;
+  elsif h_lead < 0 then
+    bank[k].pic := pic;
+    bank[k].state := K_DONE;
+  else
+    bank[k].pic := pic;
+    bank[k].state := K_WAITING;
+  endif;
+end;
+
+-- Write the number expected next into a released bank, at any point of the stream, and read it
+-- back before the next write. A bank that reads released takes the following number at the next
+-- write.
+ruleset k: Bit do
+  rule "host writes a released bank"
+    !h_reading & bank[k].state = K_EMPTY
   ==>
   begin
-    bank[k].pic := pic;
-    if InFlight(pic) then
-      bank[k].state := K_INUSE;
-    else
-      bank[k].state := K_WAITING;
-    endif;
+    WriteBank(k, h_next);
+    h_next := (h_next + 1) % NPIC;
+    h_lead := h_lead + 1;
+    h_reading := true;
+    h_bank := k;
   end;
+end;
+
+rule "host reads BANK_PICTURE back"
+  h_reading
+==>
+begin
+  h_reading := false;
+  undefine h_bank;
 end;
 
 -- Reader
@@ -506,12 +582,11 @@ begin
   -- clear the drained picture's bank, so that a later picture with the same number waits for
   -- its own configuration instead of using this one
   for k: Bit do
-    if bank[k].state = K_INUSE & bank[k].pic = pic then
+    if BankValid(k) & bank[k].pic = pic then
       if BANK_KEPT_AFTER_DRAIN then
         bank[k].state := K_DONE;
       else
-        bank[k].state := K_EMPTY;
-        undefine bank[k].pic;
+        ReleaseBank(k);
       endif;
     endif;
   endfor;
@@ -640,7 +715,8 @@ rule "concealment scales a region"
 ==>
 begin
   assert buffer[c_buffer].row = c_ctu / COLS "row buffer holds another row";
-  assert bank[BankFor(ConcealPic())].state = K_INUSE "concealment uses a bank not held for its picture";
+  assert !CHECK_BANK_OWNER | bank[BankFor(ConcealPic())].state = K_INUSE
+    "concealment uses a bank not held for its picture";
   cover c_index = 1 "concealment works in the next picture";
   result[result_count].seq := ConcealSeq();
   result[result_count].ctu := c_ctu;
@@ -679,7 +755,8 @@ end;
 procedure FillRow();
 begin
   if InFlight(f_pic) then
-    assert bank[BankFor(f_pic)].state = K_INUSE "fetch uses a bank not held for its picture";
+    assert !CHECK_BANK_OWNER | bank[BankFor(f_pic)].state = K_INUSE
+      "fetch uses a bank not held for its picture";
   endif;
   buffer[f_buffer].full := true;
   buffer[f_buffer].pic := f_pic;
@@ -765,6 +842,16 @@ begin
 
   flight_count := 0;
   undefine flight_pic;
+
+  for number: Pic do
+    passed[number] := false;
+  endfor;
+  change_pending := false;
+  undefine change_previous;
+  h_next := 0;
+  h_lead := 0;
+  h_reading := false;
+  undefine h_bank;
 
   for s: Slot do
     slot_busy[s] := false;
