@@ -258,3 +258,18 @@ Found by runs
        stage's settings and those before it. route-7 changed the clock tree settings and
        restarted at the clock tree stage.
      - Run route-7
+   * - F-10
+     - Picture 12 arrives cut short and 13 is lost whole. The bank that the software writes for
+       13 after picture 11 drains lands after the writer has started 14. The release by a
+       passed number acted only in the clock of the picture change, so the bank stays valid:
+       sixteen pictures later picture 13 is concealed with its bases, and two such losses leave
+       no bank for the pictures that follow, so the block stops.
+     - high
+     - A number stays passed until the writer starts it or one of the two numbers before it. A
+       bank valid with a passed number is released in any clock, and a ``BANK_PICTURE`` write of
+       a passed number leaves the bank released. The programming sequence reads the bank back
+       and writes it for the next number when it reads released. Marks kept for one number
+       ahead only dropped a legal write two numbers ahead, as a bench probe and the message
+       model both showed, so two are kept.
+     - ``test=pictures`` (the lost-picture cases), the message model (:doc:`model_check`,
+       section Decisions)

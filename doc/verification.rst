@@ -32,7 +32,10 @@ of each run. A run that makes no transfer for 40,000 clocks fails.
        records after a complete picture
    * - ``test=pictures``
      - Lost picture starts with resync below and above the last commit, a jump by two, losses
-       at a picture boundary with different factors and bases, five pictures through two banks
+       at a picture boundary with different factors and bases, five pictures through two banks,
+       then, each after a reset, one picture and two pictures lost whole with their banks written
+       after the writer passed their numbers, the one picture's number coming round in the next
+       lap with its bank committed two numbers ahead of the writer
    * - ``test=skip``
      - A 129-CTU loss and three losses resolved while the reader is drained, latency at most 8
    * - ``test=stress,seed=5``
@@ -60,6 +63,18 @@ row is complete in its buffer before the reader could start it where the fabric 
 requirement of :doc:`integration`. The pictures run releases banks by drain and by a jump that
 passes over a committed bank, lands ``BANK_PICTURE`` writes one clock before, at and one clock
 after a release, and makes the fetch guess the next picture wrongly and fetch row 0 again.
+
+The last two parts of the pictures run program the banks as the software of :doc:`integration`
+(section Programming sequence) does. A bank is written once ``STATUS`` shows it released, its
+``BANK_PICTURE`` is read back, and a bank that reads released is written again for the next number.
+In the first part picture 13 is lost whole and its ``BANK_PICTURE`` write lands after picture 14
+has started, so the read-back must show the bank released. In the next lap the writer stops after
+picture 11, and once picture 11 has drained the software commits number 13, two numbers ahead of
+the writer, before picture 12 starts. That read-back must show the bank valid, and the second
+picture 13 must read and write only through the bank written for it. In the second part pictures
+1 and 4 are lost whole, both banks are written after the writer passed those numbers, and every
+picture must still come out. The software polls ``STATUS`` only while the ports move, so a block
+that stops still fails the run at the 40,000-clock limit.
 
 The bench does not check the order of read addresses within a row (only the data that arrives),
 or the slot-reuse and one-picture-ahead rules other than through the data they would corrupt.

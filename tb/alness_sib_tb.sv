@@ -231,6 +231,8 @@ module alness_sib_tb;
   logic [31:0] bank_coloc [0:1];
   logic [31:0] bank_motion [0:1];
   logic [415:0] bank_factors [0:1];
+  bit number_passed [0:15];
+  int passed_writes;
 
   // Pictures started by the writer
   logic [15:0] validity [0:SLOTS-1][0:CTUS-1];
@@ -292,6 +294,7 @@ module alness_sib_tb;
   // Measurements
   longint cycle;
   longint last_progress;
+  longint last_transfer;
   longint last_leave;
   longint last_ready_low;
   int worst_latency;
@@ -380,10 +383,18 @@ module alness_sib_tb;
       committed[writer_slot][ctu] = 0;
     for (int row = 0; row < 17; row++)
       row_fetched[writer_slot][row] = -1;
+
+    // Mark the numbers that the start passes over, and release their banks
     if (writer_has_picture)
-      for (int b = 0; b < 2; b++)
-        if (bank_valid[b] && 4'(bank_picture[b] - writer_picture) != 4'd0 && 4'(bank_picture[b] - writer_picture) < 4'(picture - writer_picture))
-          bank_valid[b] = 0;
+      for (int number = 0; number < 16; number++)
+        if (4'(number - writer_picture) != 4'd0 && 4'(number - writer_picture) < 4'(picture - writer_picture))
+          number_passed[number] = 1;
+    number_passed[picture] = 0;
+    number_passed[4'(picture + 1)] = 0;
+    number_passed[4'(picture + 2)] = 0;
+    for (int b = 0; b < 2; b++)
+      if (number_passed[bank_picture[b]])
+        bank_valid[b] = 0;
     picture_number[writer_slot] = picture;
     config_ready[writer_slot] = 0;
     start_cycle[writer_slot] = cycle;
@@ -519,6 +530,9 @@ module alness_sib_tb;
       bank_motion[bank] = 0;
       bank_factors[bank] = '0;
     end
+    for (int number = 0; number < 16; number++)
+      number_passed[number] = 0;
+    passed_writes = 0;
   endfunction
 
   // Bank register writes as the block should see them
@@ -531,7 +545,9 @@ module alness_sib_tb;
     offset = int'(address[7:0]);
     if (offset == 0) begin
       bank_picture[bank] = data[3:0];
-      bank_valid[bank] = data[8];
+      bank_valid[bank] = data[8] && !number_passed[data[3:0]];
+      if (data[8] && number_passed[data[3:0]])
+        passed_writes = passed_writes + 1;
     end else if (offset == 1) begin
       bank_coloc[bank] = data;
     end else if (offset == 2) begin
@@ -859,6 +875,8 @@ module alness_sib_tb;
       end
     end
 
+    if (last_progress == cycle)
+      last_transfer = cycle;
     if (ring_in_valid)
       last_progress = cycle;
     if (cycle - last_progress > WATCHDOG_CLOCKS)
@@ -1252,6 +1270,43 @@ module alness_sib_tb;
     end
   endtask
 
+  // Program the banks as software that follows the programming sequence
+  // Numbers are configured in order from first_number, each with its own configuration, into a
+  // bank that STATUS shows released. BANK_PICTURE is read back after each write, and a bank that
+  // reads released then was written for a picture lost whole, so it takes the next number.
+  int software_next;
+
+  task automatic software_banks(input int first_number, input int first_config, input int count);
+    logic [31:0] status;
+    logic [31:0] readback;
+    int bank;
+    int number;
+    while (software_next < count) begin
+      // Poll only while the ports move, so that a block that stops is left to the watchdog
+      while (writer_count > 0 && cycle - last_transfer > 1000)
+        @(posedge clk);
+      reg_read(REG_STATUS, status);
+      bank = !status[8] ? 0 : !status[9] ? 1 : -1;
+      if (bank < 0) begin
+        repeat (500)
+          @(posedge clk);
+        continue;
+      end
+
+      // Write the bases and factors, then BANK_PICTURE, and read it back
+      number = (first_number + software_next) % 16;
+      program_bank(bank, number, first_config + software_next);
+      reg_read(16'h0100 + 16'(bank) * 16'h0100, readback);
+      software_next = software_next + 1;
+      if (readback[8] != bank_valid[bank] || (readback[8] && readback[3:0] != 4'(number)))
+        fail($sformatf("BANK_PICTURE of bank %0d read 0x%08x after a write of picture %0d, expected the bank %s",
+                       bank, readback, number, bank_valid[bank] ? "valid" : string'("released, since the writer has passed that number")));
+      if (!readback[8])
+        $display("bench: cycle %0d bank %0d reads 0x%08x after its write: picture %0d was lost whole, so the bank takes the next number",
+                 cycle, bank, readback, number);
+    end
+  endtask
+
   // Reset both domains and start clean
   task automatic power_on();
     failed = 0;
@@ -1259,6 +1314,8 @@ module alness_sib_tb;
     model_mode = 0;
     cycle = 0;
     last_progress = 0;
+    last_transfer = 0;
+    software_next = 0;
     last_read_cycle = 0;
     last_ready_low = 0;
     worst_latency = 0;
@@ -1517,7 +1574,8 @@ module alness_sib_tb;
   endtask
 
   // Lost picture starts, a number that jumps by two, losses at a picture boundary, a wrong
-  // next-picture guess and bank writes beside releases
+  // next-picture guess, bank writes beside releases, and banks of numbers lost whole written late
+  // and two numbers ahead
   task automatic test_pictures();
     int pictures [$];
     int configs [$];
@@ -1602,6 +1660,95 @@ module alness_sib_tb;
 
     wait_drained(10);
     check_counters();
+
+    // Pictures lost whole whose banks are written after the writer passed their numbers
+    power_on();
+    picture_lost_whole();
+    lost_number_written_ahead();
+    power_on();
+    two_pictures_lost_whole();
+  endtask
+
+  // Lose picture 13 whole, write its bank after the start of picture 14, and bring the writer
+  // round to picture 11 in the next lap
+  task automatic picture_lost_whole();
+    $display("bench: cycle %0d picture 13 lost whole and its bank written after the start of picture 14", cycle);
+    software_banks(11, 1, 2);
+    fork
+      software_banks(11, 1, 19);
+    join_none
+    slice_length = 30;
+
+    // Picture 11 whole, picture 12 up to CTU 19, picture 13 lost
+    add_ctus(11, 0, 509, 1);
+    add_ctus(12, 0, 19, 1);
+
+    // Pictures 14 to 11 with their last ten CTUs
+    for (int i = 0; i < 14; i++)
+      add_ctus((14 + i) % 16, 500, 509, 1);
+    run_stream();
+
+    wait_drained(16);
+    if (passed_writes != 1)
+      fail($sformatf("%0d BANK_PICTURE writes came after the writer had passed their number, expected only the first one of picture 13",
+                     passed_writes));
+    $display("bench: cycle %0d picture 11 drained, and the bank written for the lost picture 13 stayed released", cycle);
+  endtask
+
+  // Commit number 13's bank two numbers ahead of the writer, after picture 11 has drained and
+  // before picture 12 starts, and send pictures 12 and 13
+  task automatic lost_number_written_ahead();
+    $display("bench: cycle %0d bank of picture 13 written between the drain of picture 11 and the start of picture 12", cycle);
+    while (software_next < 19)
+      @(posedge clk);
+    if (writer_picture != 4'd11 || drained_count != writer_count)
+      fail($sformatf("picture 13's bank was written with the writer at picture %0d and %0d pictures not drained, expected picture 11 drained",
+                     writer_picture, writer_count - drained_count));
+    if (!(bank_valid[0] && bank_picture[0] == 4'd13) && !(bank_valid[1] && bank_picture[1] == 4'd13))
+      fail("bench model left picture 13's bank released, although the writer's last start was picture 11");
+    $display("bench: cycle %0d picture 13's bank reads valid with the writer at drained picture 11", cycle);
+
+    // Picture 12 with its last ten CTUs, then picture 13 with its first 20 CTUs lost
+    add_ctus(12, 500, 509, 1);
+    add_ctus(13, 20, 39, 1);
+    add_ctus(13, 500, 509, 1);
+    run_stream();
+
+    wait_drained(18);
+    check_counters();
+    if (passed_writes != 1)
+      fail($sformatf("%0d BANK_PICTURE writes came after the writer had passed their number, expected only the first one of picture 13",
+                     passed_writes));
+
+    // Expect the second picture 13 to read from configuration 19, the one written for it
+    if (!reads_of_config.exists(19))
+      fail("picture 13 came again without reading the co-located picture of the bank written for it");
+    $display("bench: cycle %0d picture 13 came again and used only the bank written for it", cycle);
+  endtask
+
+  // Lose pictures 1 and 4 whole and write each bank after the writer passed its number, so that
+  // two such banks would leave none for picture 5
+  task automatic two_pictures_lost_whole();
+    $display("bench: cycle %0d pictures 1 and 4 lost whole and their banks written after the writer passed them", cycle);
+    software_banks(15, 1, 2);
+    fork
+      software_banks(15, 1, 8);
+    join_none
+    slice_length = 30;
+    add_ctus(15, 0, 509, 1);
+    add_ctus(0, 0, 19, 1);
+    add_ctus(2, 0, 509, 1);
+    add_ctus(3, 0, 19, 1);
+    add_ctus(5, 490, 509, 1);
+    add_ctus(6, 490, 509, 1);
+    run_stream();
+
+    wait_drained(6);
+    check_counters();
+    if (passed_writes != 2)
+      fail($sformatf("%0d BANK_PICTURE writes came after the writer had passed their number, expected those of pictures 1 and 4",
+                     passed_writes));
+    $display("bench: cycle %0d every picture came out after two banks were written for pictures lost whole", cycle);
   endtask
 
   // A loss of 129 CTUs and losses resolved while the reader is drained
