@@ -33,9 +33,9 @@ of each run. A run that makes no transfer for 40,000 clocks fails.
    * - ``test=pictures``
      - Lost picture starts with resync below and above the last commit, a jump by two, losses
        at a picture boundary with different factors and bases, five pictures through two banks,
-       then, each after a reset, one picture and two pictures lost whole with their banks written
-       after the writer passed their numbers, the one picture's number coming round in the next
-       lap with its bank committed two numbers ahead of the writer
+       then, each after a reset, pictures lost whole with their banks written after the writer
+       passed their numbers (13, eight more in a lap that brings number 13 round with its bank
+       committed two numbers ahead of the writer, then 1 and 4)
    * - ``test=skip``
      - A 129-CTU loss and three losses resolved while the reader is drained, latency at most 8
    * - ``test=stress,seed=5``
@@ -67,14 +67,20 @@ after a release, and makes the fetch guess the next picture wrongly and fetch ro
 The last two parts of the pictures run program the banks as the software of :doc:`integration`
 (section Programming sequence) does. A bank is written once ``STATUS`` shows it released, its
 ``BANK_PICTURE`` is read back, and a bank that reads released is written again for the next number.
-In the first part picture 13 is lost whole and its ``BANK_PICTURE`` write lands after picture 14
-has started, so the read-back must show the bank released. In the next lap the writer stops after
-picture 11, and once picture 11 has drained the software commits number 13, two numbers ahead of
-the writer, before picture 12 starts. That read-back must show the bank valid, and the second
-picture 13 must read and write only through the bank written for it. In the second part pictures
-1 and 4 are lost whole, both banks are written after the writer passed those numbers, and every
-picture must still come out. The software polls ``STATUS`` only while the ports move, so a block
-that stops still fails the run at the 40,000-clock limit.
+The read-back must agree with the bench's bank model, and each part also lists the numbers that it
+loses whole. The first write of a listed number must read released and every other write valid. In
+the first part picture 13 is lost whole and its ``BANK_PICTURE`` write lands after picture 14 has
+started, so the read-back must show the bank released. The next lap sends pictures 14, 15, 1, 4, 8
+and 11 with their last ten CTUs, so its starts pass over one, two, three and two numbers. Each of
+the eight numbers lost there (0, 2, 3, 5, 6, 7, 9 and 10) is written between about 3,000 and 9,500
+clocks after the start that passed it, so its mark must hold that long. With the second part, the
+marks of 11 of the 16 numbers are held to a late write, and those of 8, 11, 12, 14 and 15 are not.
+The writer stops after picture 11, and once picture 11 has drained the software commits number 13,
+two numbers ahead of the writer, before picture 12 starts. That read-back must show the bank valid,
+and the second picture 13 must read and write only through the bank written for it. In the second
+part pictures 1 and 4 are lost whole, both banks are written after the writer passed those numbers,
+and every picture must still come out. The software polls ``STATUS`` only while the ports move, so
+a block that stops still fails the run at the 40,000-clock limit.
 
 The bench does not check the order of read addresses within a row (only the data that arrives),
 or the slot-reuse and one-picture-ahead rules other than through the data they would corrupt.
@@ -132,12 +138,16 @@ route-11's base views (``func``, slow) it failed, as it should, on 102 partially
 the trunk nets that route-11's fix stage left open (553 drivers without parasitics drive no
 load and are passed).
 
-The function checks ``--only mutants,coverage`` (run ``mut2``) caught 29 of 30 mutants over all
-modules and 20 of 20 in control logic, and covered 100% of lines and 99.06% of branches. The
-uncovered branches are the reader's ``read_current`` path, which the commit bypass and the VB read
-of the next CTU leave unused.
+The mutant check (run ``signoff --only mutants`` on the working tree of ``7651cda``) caught 29 of
+30 mutants over all modules and 20 of 20 in control logic. Among those caught is bit 9 of the ring
+node's ``passed`` marks stuck at 0, which ``test=pictures`` catches at the late write of lost
+number 9. The command proved one more mutant equivalent (the enable of the concealment lanes' clock
+gate with ``data_valid`` stuck at 1) and set one aside (the select of record buffer bank 1 with
+``read`` stuck at 1). The coverage check of run ``mut2`` (``--only mutants,coverage``) covered 100%
+of lines and 99.06% of branches. The uncovered branches are the reader's ``read_current`` path,
+which the commit bypass and the VB read of the next CTU leave unused.
 
-The survivor of ``mut2`` is bit 21 of the 32-bit ``WRITE_ERRORS`` counter stuck at 0. The counter
+The one survivor is bit 21 of the 32-bit ``WRITE_ERRORS`` counter stuck at 0. The counter
 has no preset and is cleared only by ``rst_n``, and every write burst gets exactly one response, so
 the mutant shows only after 2^21 bursts. A burst carries one CTU's motion and the reader sends at
 most one record a clock, so no legal input sets bit 21 in fewer than 2^21 x 64 = 134,217,728

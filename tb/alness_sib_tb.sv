@@ -1276,11 +1276,15 @@ module alness_sib_tb;
   // reads released then was written for a picture lost whole, so it takes the next number.
   int software_next;
 
+  // Numbers lost whole whose next write must read back released
+  bit lost_number [0:15];
+
   task automatic software_banks(input int first_number, input int first_config, input int count);
     logic [31:0] status;
     logic [31:0] readback;
     int bank;
     int number;
+    bit expect_released;
     while (software_next < count) begin
       // Poll only while the ports move, so that a block that stops is left to the watchdog
       while (writer_count > 0 && cycle - last_transfer > 1000)
@@ -1298,6 +1302,14 @@ module alness_sib_tb;
       program_bank(bank, number, first_config + software_next);
       reg_read(16'h0100 + 16'(bank) * 16'h0100, readback);
       software_next = software_next + 1;
+
+      // Hold a lost number's write to a released bank, and any other write to a valid one
+      expect_released = lost_number[number];
+      lost_number[number] = 0;
+      if (readback[8] == expect_released)
+        fail($sformatf("BANK_PICTURE of bank %0d read 0x%08x after a write of picture %0d, expected the bank %s",
+                       bank, readback, number, expect_released ? "released, since the case lost that number whole and the writer has passed it"
+                                                                : string'("valid, since the case did not lose that number")));
       if (readback[8] != bank_valid[bank] || (readback[8] && readback[3:0] != 4'(number)))
         fail($sformatf("BANK_PICTURE of bank %0d read 0x%08x after a write of picture %0d, expected the bank %s",
                        bank, readback, number, bank_valid[bank] ? "valid" : string'("released, since the writer has passed that number")));
@@ -1316,6 +1328,7 @@ module alness_sib_tb;
     last_progress = 0;
     last_transfer = 0;
     software_next = 0;
+    lost_number = '{default: 0};
     last_read_cycle = 0;
     last_ready_low = 0;
     worst_latency = 0;
@@ -1670,10 +1683,18 @@ module alness_sib_tb;
   endtask
 
   // Lose picture 13 whole, write its bank after the start of picture 14, and bring the writer
-  // round to picture 11 in the next lap
+  // round to picture 11 in the next lap, in which jumps over one, two and three numbers lose eight
+  // more pictures whole
   task automatic picture_lost_whole();
+    int lost [$];
+    int lap [$];
     $display("bench: cycle %0d picture 13 lost whole and its bank written after the start of picture 14", cycle);
     software_banks(11, 1, 2);
+
+    // Expect each lost number's bank, written after the start that passed it, to read released
+    lost = '{13, 0, 2, 3, 5, 6, 7, 9, 10};
+    foreach (lost[i])
+      lost_number[lost[i]] = 1;
     fork
       software_banks(11, 1, 19);
     join_none
@@ -1683,16 +1704,17 @@ module alness_sib_tb;
     add_ctus(11, 0, 509, 1);
     add_ctus(12, 0, 19, 1);
 
-    // Pictures 14 to 11 with their last ten CTUs
-    for (int i = 0; i < 14; i++)
-      add_ctus((14 + i) % 16, 500, 509, 1);
+    // Pictures 14 to 11 with their last ten CTUs, without the lost ones
+    lap = '{14, 15, 1, 4, 8, 11};
+    foreach (lap[i])
+      add_ctus(lap[i], 500, 509, 1);
     run_stream();
 
-    wait_drained(16);
-    if (passed_writes != 1)
-      fail($sformatf("%0d BANK_PICTURE writes came after the writer had passed their number, expected only the first one of picture 13",
+    wait_drained(8);
+    if (passed_writes != 9)
+      fail($sformatf("%0d BANK_PICTURE writes came after the writer had passed their number, expected 9, the first one of picture 13 and those of pictures 0, 2, 3, 5, 6, 7, 9 and 10",
                      passed_writes));
-    $display("bench: cycle %0d picture 11 drained, and the bank written for the lost picture 13 stayed released", cycle);
+    $display("bench: cycle %0d picture 11 drained, and the banks written for the lost pictures 13, 0, 2, 3, 5, 6, 7, 9 and 10 stayed released", cycle);
   endtask
 
   // Commit number 13's bank two numbers ahead of the writer, after picture 11 has drained and
@@ -1714,10 +1736,10 @@ module alness_sib_tb;
     add_ctus(13, 500, 509, 1);
     run_stream();
 
-    wait_drained(18);
+    wait_drained(10);
     check_counters();
-    if (passed_writes != 1)
-      fail($sformatf("%0d BANK_PICTURE writes came after the writer had passed their number, expected only the first one of picture 13",
+    if (passed_writes != 9)
+      fail($sformatf("%0d BANK_PICTURE writes came after the writer had passed their number, expected 9, the first one of picture 13 and those of pictures 0, 2, 3, 5, 6, 7, 9 and 10",
                      passed_writes));
 
     // Expect the second picture 13 to read from configuration 19, the one written for it
@@ -1731,6 +1753,8 @@ module alness_sib_tb;
   task automatic two_pictures_lost_whole();
     $display("bench: cycle %0d pictures 1 and 4 lost whole and their banks written after the writer passed them", cycle);
     software_banks(15, 1, 2);
+    lost_number[1] = 1;
+    lost_number[4] = 1;
     fork
       software_banks(15, 1, 8);
     join_none
