@@ -143,8 +143,8 @@ The mutant check (run ``signoff --only mutants`` on the working tree of ``7651cd
 node's ``passed`` marks stuck at 0, which ``test=pictures`` catches at the late write of lost
 number 9. The command proved one more mutant equivalent (the enable of the concealment lanes' clock
 gate with ``data_valid`` stuck at 1) and set one aside (the select of record buffer bank 1 with
-``read`` stuck at 1). The coverage check of run ``mut2`` (``--only mutants,coverage``) covered 100%
-of lines and 99.06% of branches. The uncovered branches are the reader's ``read_current`` path,
+``read`` stuck at 1). The coverage check of the CI run on ``0fb47a7`` (``make ci``) covered 100% of lines
+and 99.07% of branches. The uncovered branches are the reader's ``read_current`` path,
 which the commit bypass and the VB read of the next CTU leave unused.
 
 The one survivor is bit 21 of the 32-bit ``WRITE_ERRORS`` counter stuck at 0. The counter
