@@ -162,7 +162,7 @@ route: $(B)/5_2_route.odb
 
 # fixes on the routed database: clock fanout, capacitance and antennas
 $(STAMPS)/fix: FORCE $(B)/5_2_route.odb
-	$(call stamp,flow/fix.tcl eco/eco.tcl flow/post_route.tcl $(COMMON_route) $(B)/5_2_route.odb)
+	$(call stamp,flow/fix.tcl flow/buffer_chains.tcl eco/eco.tcl flow/post_route.tcl $(COMMON_route) $(B)/5_2_route.odb)
 $(B)/5_3_fix.odb: $(STAMPS)/fix
 	$(call run,$(OPENROAD) flow/fix.tcl,fix)
 

@@ -14,7 +14,20 @@ write_snapshot $start_cells $build/reports/cells_5_2_route.txt
 read_timing 5_2_route
 report_slack 5_3_fix_start
 report_electrical 5_3_fix_start
+
+# Remove the runs of rebuffer cells that the routing stage's repair strung on one wire
+# route-14's routing stage left runs of up to 49 single-fanout buffers, and one of 38 held a
+# scaling lane's result path 1.5 ns short at 8.039 ns. The wires are buffered again below by
+# capacitance and slew, and the setup repair follows.
+source flow/buffer_chains.tcl
+set chained [buffer_chains 4]
+puts "FIX removing [llength $chained] buffers in runs"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+}
+
 global_route -start_incremental
+
 
 # Buffer each driver over its capacitance or slew limit at any corner, beside the driver
 # route-10 left one slew miss that the routing stage's repair rounds did not take: an a221oi_1 of
