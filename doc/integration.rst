@@ -112,11 +112,11 @@ TopMetal1 over the block, apart from the pins, and leaves TopMetal2 to the chip.
 
 The north pins stand at a pitch of 3.36 um, and 43.48 um separate the last pin of one interface
 from the first of the next. The west pins stand at a pitch of 2.52 um and run from north to south
-in the order of the table, each bus with bit 0 northmost. The spans below are taken from
-route-6's abstract; route-10's abstract and eco-1's are byte for byte the same file, and so are
-release 1.1's (route-13, base and ECO revision), compared by SHA-256 with the value that a
-clean rebuild of release 1.0 gives:
-``a9139fa32295930aa9e029a022b9bc93f19a5dc207891d71af223aed7a16fb88``.
+in the order of the table, each bus with bit 0 northmost. The spans below are those of release
+1.2's abstract (route-14), whose SHA-256 is
+``d579d904413cc86bda11f163ad0372141b7030a575e086e7da88962ac44d3ec0``. The pins stand where
+they stood in releases 1.0 and 1.1; the file differs from theirs
+(``a9139fa3...16fb88``), and how was not read, since their files were not at hand.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +189,9 @@ each other, and every crossing between them is inside the ring node.
 
 Both modes derate cells and nets by 5% early and late. The Liberty arcs count from the ``clk``
 and ``ring_clk`` pins and include the block's clock insertion delay. Its mean at the registers of
-``clk`` was 2.532 ns at slow and 1.154 ns at fast in release 1.1 (route-13's tree report, 2.341
-to 2.823 ns and 1.059 to 1.307 ns over the registers); release 1.0 had 2.865 ns at slow, 1.838
-ns at typical and 1.265 ns at fast (route-10's sign-off run). In release 1.1 a root buffer stands
-beside each clock pin: the slow Liberty view gives the ``clk`` pin 0.0231 pF and ``ring_clk``
-0.0229 pF (release 1.0: 0.5446 and 0.4034 pF).
+``clk`` is 2.571 ns at slow and 1.180 ns at fast in release 1.2 (route-14's tree report, 2.375
+to 2.851 ns and 1.094 to 1.372 ns over the registers). A root buffer stands beside each clock
+pin: the slow Liberty view gives the ``clk`` pin 0.0239 pF and ``ring_clk`` 0.0200 pF.
 
 Port budgets
 ------------
@@ -360,15 +358,11 @@ The chip's TopMetal2 straps of each net are taken to run east to west every 100 
 block is fed only where they cross its TopMetal1 straps. The static IR drop limit of 3% per rail
 is checked with those feed points, which ``scripts/feed_points.tcl`` writes into
 ``signoff/alness_sib_feed.toml``. A wider TopMetal2 pitch at the chip moves the drop, and the
-chip's own drop adds to the block's. Release 1.1's sign-off runs read 0.121% (base, route-13)
-and 0.126% (ECO revision) on the worst rail; route-6's read 0.134% on ``VDD`` and 0.123% on
-``VSS``.
+chip's own drop adds to the block's. Release 1.2's sign-off runs read 0.098% on ``VDD`` and
+0.085% on ``VSS`` (base, route-14); the ECO revision's run passed its ``ir`` check, and its figure was not recorded.
 
-Release 1.1's base draws 105.76 mW at the typical corner with the activity of the testbench's
-``test=workload`` run (route-13's sign-off; 39.07 mW of it in the clock network, 29.86 mW in the
-SRAMs), and its ECO revision 109.43 mW on the same workload, 3.7 mW more; how that splits over
-the changed cells was not read. Release 1.0 drew 95.41 mW (route-10) and 98.71 mW (eco-1); the
-designed clock tree draws about 10 mW more, which was not split by net. Route-6 drew 93.4 mW.
+Release 1.2's base draws 105.28 mW at the typical corner with the activity of the testbench's
+``test=workload`` run (route-14's sign-off), and its ECO revision's power was not recorded.
 
 Views
 -----
@@ -421,21 +415,18 @@ port's driver into every arc. The SPEF states the corner's scale in its ``*C_UNI
 writes the same netlist and abstract as it saves the database.
 
 Read back in OpenSTA (``scripts/read_views.tcl``: netlist, corner SPEF and mode SDC), release
-1.1's views gave the figures of their sign-off runs: the base ``func`` setup +0.223 ns at slow and
-hold +0.222 ns at slow and +0.050 ns at fast; the ECO revision ``func`` setup +0.150 ns at 8.039
-ns, hold +0.223 and +0.050 ns (route-13). Route-6's views gave a worst setup
-slack of +0.202 ns in ``func`` and +0.278 ns in ``shift`` at slow, and a hold slack of +0.058 ns
-at slow and +0.048 ns at fast, the figures of its sign-off run. eco-try-1's views gave -0.035 ns
-of setup in ``func`` at slow, as its sign-off run did.
+1.2's views give the figures of their sign-off and flow runs: the base ``func`` setup +0.232 ns
+at slow, hold +0.206 ns at slow and +0.050 ns at fast; the ECO revision ``func`` setup +0.167 ns
+at 8.039 ns, hold +0.205 and +0.050 ns (route-14).
 
 Revisions
 ---------
 
 The ECO revision is made from the routed base by timing ECO rounds alone (``make eco``). The
 rounds add buffers and resize or move cells, and together they add, resize or move at most 1,500
-instances (62 by the flow's count in release 1.1's rounds, 101 in eco-1, against the base's
-cells). One round also removes buffers: round 3 takes out the buffers of the ``mw_wready`` enable
-trees (68 in release 1.1, 187 in eco-1) and puts 60 in their place. The ECO sign-off configuration
+instances (64 by the flow's count in release 1.2's rounds, against the base's cells). One round
+also removes buffers: round 3 takes out the 82 buffers of the ``mw_wready`` enable trees and puts
+60 in their place. The ECO sign-off configuration
 (``signoff/alness_sib_eco.toml``) holds the revision to the base with its ``[frozen]`` check.
 
 .. list-table::
@@ -461,8 +452,7 @@ trees (68 in release 1.1, 187 in eco-1) and puts 60 in their place. The ECO sign
      - the same chains, checked on the ECO's final database by ``scripts/check_scan.tcl``
    * - LEF abstract
      - ``build/flow/handoff/alness_sib.lef``
-     - identical to the base's (route-6 against eco-try-1, route-10 against eco-1, and both of
-       release 1.1's, route-13)
+     - identical to the base's (SHA-256 of both of release 1.2's, route-14)
    * - Netlist, SPEF, Liberty, SDC
      - from the base's database
      - from the ECO's database. The cells that the rounds changed differ, and the ``func`` SDC

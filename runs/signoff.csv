@@ -3,19 +3,19 @@ alness_sib,bench_conceal_latency_clocks,1
 alness_sib,bench_concealed_rate_pct,100
 alness_sib,bench_cycles,104972
 alness_sib,bench_stored_rate_pct,100
-alness_sib,cell_area_um2,752838
-alness_sib,core_area_um2,3.89136e+06
+alness_sib,cell_area_um2,757467
+alness_sib,core_area_um2,3.89286e+06
 alness_sib,die_area_um2,4.01562e+06
 alness_sib,excepted_endpoints,4220
 alness_sib,exceptions,14
-alness_sib,hold_slack_ns,0.050172
+alness_sib,hold_slack_ns,0.050392
 alness_sib,max_delays_ns,12
 alness_sib,period_ns,8.333
-alness_sib,power_mw,105.757
-alness_sib,setup_slack_ns,0.223285
-alness_sib,synth_cells,24602
-alness_sib,timed_endpoints,27300
-alness_sib,wire_length_um,4.27226e+06
+alness_sib,power_mw,105.277
+alness_sib,setup_slack_ns,0.232052
+alness_sib,synth_cells,24751
+alness_sib,timed_endpoints,27396
+alness_sib,wire_length_um,4.32485e+06
 alness_sib_eco,bench_conceal_latency_clocks,1
 alness_sib_eco,bench_concealed_rate_pct,100
 alness_sib_eco,bench_cycles,105208
