@@ -133,10 +133,9 @@ round_5   +0.167     0       0        0         64
 Each round's ``equiv`` and ``rtl`` passed (``make eco-equiv``). Rounds 1 to 4 took 658, 535, 583
 and 1,133 s beside the base's sign-off run. The revision's abstract has the base's SHA-256, its
 floorplan check passes, and its views read back give setup +0.167 ns and hold +0.205 / +0.050 ns
-in ``func``. Its ``signoff run signoff/alness_sib_eco.toml --record -j 10`` passed 28 parts with
-none failing (``frozen``, ``equiv``, ``rtl``, ``slack``, ``electrical``, ``routing``, ``lvs`` and
-``ir`` among them) and was still in ``drc`` when the records were committed, so its verdict and
-figures are not in ``runs/signoff.csv``.
+in ``func``. Its ``signoff run signoff/alness_sib_eco.toml --record -j 10`` (own ``--out``) gave
+``SIGNOFF PASS alness_sib_eco: 30 passed`` (``frozen`` among them): setup +0.167 ns at 8.039 ns,
+hold +0.050 ns, 108.94 mW, IR drop 0.102%, 63 instances touched by its count.
 
 Not run
 -------

@@ -309,7 +309,7 @@ parasitics and ideal clocks.
      - 
      - :doc:`route-13`
    * - route-14
-     - The flow of release 1.1 on the RTL of ``612952b`` (8 threads, new clone); the fix stage with rebuffer runs removed (``3918092``, run on 4 threads in a scratch folder) and the final stage holding the frozen die (``cdd8560``); base ``SIGNOFF PASS`` 29 by ``--record``; ECO revision 28 parts passed, ``drc`` not finished at commit; ``check-clock`` fails (4 items)
+     - The flow of release 1.1 on the RTL of ``612952b`` (8 threads, new clone); the fix stage with rebuffer runs removed (``3918092``, run on 4 threads in a scratch folder) and the final stage holding the frozen die (``cdd8560``); base ``SIGNOFF PASS`` 29 by ``--record``; ECO revision ``SIGNOFF PASS`` 30 by ``--record``; ``check-clock`` fails (4 items)
      - 8.333 and 8.039 (sign-off)
      - +0.232 at 8.333; -0.062 at 8.039 (flow); ECO +0.167 (flow) at 8.039
      - 0

@@ -20,17 +20,17 @@ alness_sib_eco,bench_conceal_latency_clocks,1
 alness_sib_eco,bench_concealed_rate_pct,100
 alness_sib_eco,bench_cycles,105208
 alness_sib_eco,bench_stored_rate_pct,100
-alness_sib_eco,cell_area_um2,753959
-alness_sib_eco,core_area_um2,3.89136e+06
+alness_sib_eco,cell_area_um2,758290
+alness_sib_eco,core_area_um2,3.89286e+06
 alness_sib_eco,die_area_um2,4.01562e+06
-alness_sib_eco,eco_cells_touched,62
+alness_sib_eco,eco_cells_touched,63
 alness_sib_eco,excepted_endpoints,4220
 alness_sib_eco,exceptions,14
-alness_sib_eco,hold_slack_ns,0.050114
+alness_sib_eco,hold_slack_ns,0.050297
 alness_sib_eco,max_delays_ns,12
 alness_sib_eco,period_ns,8.039
-alness_sib_eco,power_mw,109.435
-alness_sib_eco,setup_slack_ns,0.149656
-alness_sib_eco,synth_cells,24602
-alness_sib_eco,timed_endpoints,27300
-alness_sib_eco,wire_length_um,4.27231e+06
+alness_sib_eco,power_mw,108.936
+alness_sib_eco,setup_slack_ns,0.166855
+alness_sib_eco,synth_cells,24751
+alness_sib_eco,timed_endpoints,27396
+alness_sib_eco,wire_length_um,4.3243e+06

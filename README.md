@@ -43,11 +43,10 @@ core from the synthesized area, which the new RTL made one site pair wider.
   back in OpenSTA give the same setup and hold. By the flow at 8.039 ns: -0.062 ns.
 - ECO revision at 124.4 MHz: five rounds on the routed base, each proved by `equiv` and `rtl`; 64
   instances touched (round 3 removes 82 buffers of the `mw_wready` enable trees and adds 60);
-  setup +0.167 ns at 8.039 ns by the flow. Its `signoff run
-  signoff/alness_sib_eco.toml --record` had passed 28 parts (`frozen`, `equiv`, `rtl`, `slack`,
-  `routing`, `lvs` and `ir` among them, none failing) and was still in `drc` when this commit
-  was made; its verdict and figures are not recorded here, and `runs/signoff.csv` keeps release
-  1.1's rows for the revision.
+  setup +0.167 ns at 8.039 ns by the flow. `signoff run
+  signoff/alness_sib_eco.toml --record` gave `SIGNOFF PASS alness_sib_eco: 30 passed` (`frozen`
+  among them; setup +0.167 ns at 8.039 ns, hold +0.050 ns, 108.94 mW, IR drop 0.102%, 63
+  instances touched by its count) and renewed the revision's rows of `runs/signoff.csv`.
 - Own checks, run one by one on route-14: `check-ports`, `scan-shift` (eight chains), `x-check`
   and `bench-lanes2` pass; `check-clock` fails on four items (below). The revision's floorplan check (`eco-checks`) passes, and its hand-off views read back give setup +0.167 ns and hold +0.050 ns at fast.
 - Not run on route-14: `make signoff` as one command, and `--release` for either
@@ -77,23 +76,23 @@ Open:
 
 | Target | Specification | Base (route-14) | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), ECO 124.4 MHz (8.039 ns), at slow | setup +0.232 ns | +0.167 ns at 8.039 ns (flow, views read back) | sign-off |
-| Hold, slow and fast | not negative | +0.206 ns slow, +0.050 ns fast; 337 delay cells | +0.205 ns slow, +0.050 ns fast (views read back) | sign-off, flow |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner in both modes | sign-off `electrical` passed | sign-off |
+| Core clock | 120 MHz (8.333 ns), ECO 124.4 MHz (8.039 ns), at slow | setup +0.232 ns | +0.167 ns at 8.039 ns | sign-off |
+| Hold, slow and fast | not negative | +0.206 ns slow, +0.050 ns fast; 337 delay cells | +0.205 ns slow (views), +0.050 ns fast | sign-off, flow |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner in both modes | met at every corner in both modes | sign-off |
 | Clock slew, port register skew | 150 ps at typical, 0.5 ns | 97 ps, 0.280 ns | frozen with the base | sign-off |
 | Register skew, `clk` (derived) | 0.45 ns slow, 0.25 ns fast | 0.476 and 0.277 ns (open) | frozen with the base | `check-clock` |
 | Insertion, `clk` (derived) | 2.8 ns slow, 1.2 ns fast | 2.851 and 1.372 ns (open) | frozen with the base | `check-clock` |
 | SRAM clock lead | 0.5 to 1.5 ns | 0.743 to 1.445 ns | frozen with the base | `check-clock` |
-| Instances touched by the ECO | at most 1,500 | | 64 | ECO rounds |
+| Instances touched by the ECO | at most 1,500 | | 64 by the flow's count, 63 by sign-off's | ECO rounds, sign-off |
 | Stored and concealed records | 99.5 and 50 per 100 clocks | 100 and 100 | same RTL | bench, `test=workload` |
 | Concealed record latency | at most 8 clocks | 1 (workload) | same RTL | bench |
 | Cells | about 30,000 (ceiling 60,000) | 24,869 synthesized (24,709 counted by sign-off), 36,791 placed and routed | | route-14 |
 | Outline | die at most 4,016,000 um2 | 2,523.36 x 1,591.38 um (4,015,635 um2), 60.9% routed | frozen | route-14 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | same RTL | sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.07% branches | same RTL | sign-off |
-| Routing, DRC, LVS | clean | 0 overflow, 0 router and DRC violations, LVS clean | sign-off `routing` and `lvs` passed; `drc` not finished | sign-off |
-| Static IR drop | 3% per rail | 0.098% | sign-off `ir` passed | sign-off |
-| Power | no target | 105.28 mW at typical | not recorded | sign-off |
+| Routing, DRC, LVS | clean | 0 overflow, 0 router and DRC violations, LVS clean | 0 router and DRC violations; LVS clean | sign-off |
+| Static IR drop | 3% per rail | 0.098% | 0.102% | sign-off |
+| Power | no target | 105.28 mW at typical | 108.94 mW at typical | sign-off |
 
 ## Earlier releases
 
