@@ -214,6 +214,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/alness_sib.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
@@ -242,6 +243,7 @@ bench-lanes2:
 
 # the whole sign-off: both revisions to GDS and their hand-off views, the project's own checks and
 # the sign-off command on both; every part runs, and the target fails at the end if any part failed.
+# SIGNOFF_FLAGS=--release adds the release bars to both sign-off runs.
 # Only the first recipe line names $(MAKE), so that `make -n signoff` runs no sign-off command
 # (make runs a line that names $(MAKE) even under -n); the failed parts are listed in a file.
 OWN_CHECKS := check-clock check-ports scan-shift x-check bench-lanes2 eco-checks
@@ -249,8 +251,8 @@ SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed_parts.txt
 signoff: handoff handoff-eco layout-picture eco-equiv $(ECO)/alness_sib_eco.json
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED); \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; echo "$$check" >> $(SIGNOFF_FAILED); }; done
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || echo "signoff $(SIGNOFF_CONFIG)" >> $(SIGNOFF_FAILED)
-	$(ECO_SIGNOFF) -D eco_odb=$(ECO)/6_final.odb -j $(SIGNOFF_JOBS) || echo "signoff signoff/alness_sib_eco.toml" >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || echo "signoff $(SIGNOFF_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(ECO_SIGNOFF) -D eco_odb=$(ECO)/6_final.odb $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || echo "signoff signoff/alness_sib_eco.toml" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed parts:"; cat $(SIGNOFF_FAILED); exit 1; fi; echo "every part passed"
 
 # the whole sign-off resolved without running a stage (seconds)
