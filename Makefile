@@ -90,7 +90,7 @@ $(B)/3_1_global.odb: $(STAMPS)/global_place
 	$(call run,$(OPENROAD) flow/global_place.tcl,global_place)
 
 $(STAMPS)/repair: FORCE $(B)/3_1_global.odb
-	$(call stamp,flow/repair.tcl flow/fanout_trees.tcl $(COMMON_place) $(B)/3_1_global.odb)
+	$(call stamp,flow/repair.tcl flow/fanout_trees.tcl flow/buffer_chains.tcl $(COMMON_place) $(B)/3_1_global.odb)
 $(B)/3_2_repair.odb: $(STAMPS)/repair
 	$(call run,$(OPENROAD) flow/repair.tcl,repair)
 

@@ -5,25 +5,6 @@ set block [ord::get_db_block]
 set handoff $build/handoff
 file mkdir $handoff
 
-# Hold the die to the outline at RTL freeze
-# The floorplan derives the core from the synthesized area, and the RTL of 612952b came out one
-# site pair wider than at freeze (die 2,524.32 um, 1,163 um2 over the die area goal). No pin
-# stands on the east edge, so the die is trimmed there once every shape is seen inside it.
-set frozen_die_width_um 2523.36
-set die [$block getDieArea]
-set frozen_width [ord::microns_to_dbu $frozen_die_width_um]
-if {[$die dx] > $frozen_width} {
-    set east [expr {[$die xMin] + $frozen_width}]
-    set used [$block getBBox]
-    if {[$used xMax] > $east} {
-        error "shapes reach x = [ord::dbu_to_microns [$used xMax]] um, beyond the frozen die's east edge"
-    }
-    set outline [odb::Rect]
-    $outline init [$die xMin] [$die yMin] $east [$die yMax]
-    $block setDieArea $outline
-    puts "FINAL die trimmed on the east edge to [format %.2f $frozen_die_width_um] um, shapes end at [ord::dbu_to_microns [$used xMax]] um"
-}
-
 # Save the final database, its DEF for streaming and the hand-off netlist and abstract
 save_stage 6_final
 write_def $build/6_final.def

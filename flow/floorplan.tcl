@@ -24,13 +24,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Derive the core from the areas at the starting utilization
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {$aspect_ratio * $core_height}]
+# Core that the areas give at the starting utilization, for the record
+set derived_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set derived_height [expr {sqrt($derived_area / $aspect_ratio)}]
+set derived_width [expr {$aspect_ratio * $derived_height}]
 puts "FLOORPLAN standard cells [format %.0f $cell_area] um2, $macro_count macros [format %.0f $macro_area] um2"
-puts "FLOORPLAN core area ([format %.0f $cell_area] + [format %.0f $macro_area]) / $target_utilization = [format %.0f $core_area] um2"
-puts "FLOORPLAN core at $aspect_ratio:1 is [format %.1f $core_width] x [format %.1f $core_height] um"
+
+# Take the core from the outline at RTL freeze
+set margin_x [expr {ceil($die_margin_um / $site_width_um) * $site_width_um}]
+set margin_y [expr {ceil($die_margin_um / $row_height_um) * $row_height_um}]
+set sites [expr {round(($die_width_um - 2 * $margin_x) / $site_width_um)}]
+set rows [expr {round(($die_height_um - 2 * $margin_y) / $row_height_um)}]
+set core_width [expr {$sites * $site_width_um}]
+set core_height [expr {$rows * $row_height_um}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+if {abs($die_width - $die_width_um) > 0.001 || abs($die_height - $die_height_um) > 0.001} {
+    error "the frozen die $die_width_um x $die_height_um um is off the site and row grid with its margins"
+}
+puts "FLOORPLAN core [format %.2f $core_width] x [format %.2f $core_height] um ($sites sites, $rows rows), die [format %.2f $die_width] x [format %.2f $die_height] um"
 
 # Check that the macro columns and the spine fit
 set wide_master [[ord::get_db] findMaster [lindex $sram_masters 0]]
@@ -43,21 +55,15 @@ set needed_width [expr {3 * $wide_width + 2 * $spine_clearance_um}]
 set needed_height [expr {$north_band_um + 2 * $pair_height + 2 * $back_to_back_um + 2 * $narrow_height + $channel_um}]
 puts "FLOORPLAN macro columns and spine need [format %.1f $needed_width] x [format %.1f $needed_height] um"
 if {$core_width < $needed_width || $core_height < $needed_height} {
-    set scale [expr {max($needed_width / $core_width, $needed_height / $core_height)}]
-    set core_width [expr {$core_width * $scale}]
-    set core_height [expr {$core_height * $scale}]
-    puts "FLOORPLAN core grown by [format %.3f $scale] to fit the macros"
+    error "the core does not hold the macro columns and the spine"
 }
 
-# Snap the core to the site grid and rows
-set core_width [expr {ceil($core_width / $site_width_um) * $site_width_um}]
-set core_height [expr {ceil($core_height / $row_height_um) * $row_height_um}]
-set margin_x [expr {ceil($die_margin_um / $site_width_um) * $site_width_um}]
-set margin_y [expr {ceil($die_margin_um / $row_height_um) * $row_height_um}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts "FLOORPLAN core [format %.2f $core_width] x [format %.2f $core_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um"
-puts "FLOORPLAN utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
+# Stop where the synthesized area no longer fits the outline at the starting utilization
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts "FLOORPLAN utilization [format %.1f [expr {100 * $utilization}]]%, derived core [format %.1f $derived_width] x [format %.1f $derived_height] um"
+if {abs($utilization - $target_utilization) > 0.01} {
+    error "utilization [format %.1f [expr {100 * $utilization}]]% is off the starting [format %.0f [expr {100 * $target_utilization}]]% by more than a point"
+}
 
 # Create the die, core and rows
 initialize_floorplan -site $site \

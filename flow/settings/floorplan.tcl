@@ -1,8 +1,11 @@
 # Floorplan settings
 
 # floorplan
+# The die is the outline at RTL freeze; the utilization and aspect ratio size and check it.
 set target_utilization 0.53
 set aspect_ratio 1.6
+set die_width_um 2523.36
+set die_height_um 1591.38
 set die_margin_um 15.0
 set site CoreSite
 set row_height_um 3.78
