@@ -243,16 +243,29 @@ bench-lanes2:
 
 # the whole sign-off: both revisions to GDS and their hand-off views, the project's own checks and
 # the sign-off command on both; every part runs, and the target fails at the end if any part failed.
-# SIGNOFF_FLAGS=--release adds the release bars to both sign-off runs.
-# Only the first recipe line names $(MAKE), so that `make -n signoff` runs no sign-off command
-# (make runs a line that names $(MAKE) even under -n); the failed parts are listed in a file.
+# The parts are targets of their own, so that under make -j the base's sign-off runs beside the
+# ECO rounds. SIGNOFF_FLAGS=--release adds the release bars to both sign-off runs.
+# Only the own checks' recipe line names $(MAKE), so that `make -n signoff` runs no sign-off
+# command (make runs a line that names $(MAKE) even under -n); failed parts are listed in a file.
 OWN_CHECKS := check-clock check-ports scan-shift x-check bench-lanes2 eco-checks
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed_parts.txt
-signoff: handoff handoff-eco layout-picture eco-equiv $(ECO)/alness_sib_eco.json
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED); \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; echo "$$check" >> $(SIGNOFF_FAILED); }; done
+.PHONY: signoff-clear signoff-own signoff-base signoff-eco
+signoff-clear:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_FAILED)
+
+# own checks, once both revisions are built
+signoff-own: signoff-clear handoff handoff-eco layout-picture eco-equiv
+	@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; echo "$$check" >> $(SIGNOFF_FAILED); }; done
+
+# the sign-off command on the base, once the base is built
+signoff-base: signoff-clear handoff layout-picture
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || echo "signoff $(SIGNOFF_CONFIG)" >> $(SIGNOFF_FAILED)
+
+# the sign-off command on the ECO revision
+signoff-eco: signoff-clear handoff-eco eco-equiv $(ECO)/alness_sib_eco.json
 	$(ECO_SIGNOFF) -D eco_odb=$(ECO)/6_final.odb $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || echo "signoff signoff/alness_sib_eco.toml" >> $(SIGNOFF_FAILED)
+
+signoff: signoff-own signoff-base signoff-eco
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed parts:"; cat $(SIGNOFF_FAILED); exit 1; fi; echo "every part passed"
 
 # the whole sign-off resolved without running a stage (seconds)

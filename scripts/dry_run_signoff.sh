@@ -16,7 +16,7 @@ if [ "$rc" -ne 0 ]; then echo "dry run: make -n signoff exited $rc"; status=1; f
 if grep -q . "$err"; then echo "dry run: make wrote to stderr:"; cat "$err"; status=1; fi
 if grep -q "^own check .* failed" "$out"; then grep "^own check .* failed" "$out"; status=1; fi
 for config in signoff/alness_sib.toml signoff/alness_sib_eco.toml; do
-  if ! grep -q "^signoff run $config .*-D\|^signoff run $config -j" "$out"; then
+  if ! grep -q "^signoff run $config .*-j [0-9]* *||" "$out"; then
     echo "dry run: no sign-off command for $config in the dry run"; status=1
   fi
 done
