@@ -42,13 +42,11 @@ The core follows from 53% starting utilization (cells and macros over the core) 
    \qquad W = \sqrt{1.6\,A_{core}} = 2{,}492.2\ \mathrm{um},\ H = 1{,}557.6\ \mathrm{um}
 
 The macro columns and the spine need 2,473.4 x 1,542.9 um, so the core keeps that size. Snapped
-to the site grid, the core is 2,492.64 x 1,561.14 um (3.891 mm2) and the die, with a 15 um margin,
-is 2,523.36 x 1,591.38 um (4.016 mm2), long edge north. These are the figures of the floorplan
-stage (``FLOORPLAN`` lines of its log) and of the sign-off run's placement check in route-3.
-The floorplan stage derives the core from the synthesized area, so the RTL of ``612952b``
-(24,869 cells) gives a core one site pair wider, 2,493.60 um. The final stage then trims the die
-on the east edge, where no pin stands, to the outline above, which leaves an east margin of
-14.40 um (run route-14).
+to the site grid, the core is 2,492.64 x 1,561.14 um (5,193 sites by 413 rows, 3.891 mm2) and the
+die, with a 15 um margin, is 2,523.36 x 1,591.38 um (4.016 mm2), long edge north. This die is the
+outline at RTL freeze. The floorplan stage takes the core from it, not from the synthesized area,
+and stops when the synthesized cells and macros are off 53% of that core by more than a point or
+the macro columns do not fit. The RTL of ``612952b`` (445,816 um2 of cells) fills 52.9% of it.
 
 Macro placement
 ---------------

@@ -146,6 +146,11 @@ Not run
 - ``--release`` for either configuration, and ``make mutants-long``.
 - The longest buffer chains of the high-fanout nets after the placement repair
   (``reports/fanout_3_2_repair.txt``) read 14 buffers in series on ``_10957_`` (a ``nand2_2`` of
-  the writer's queue control, 279 loads) and 7 on two more nets; they were not traced further.
+  the writer's queue control, 279 loads) and 7 on two more nets. Traced afterwards in
+  ``3_2_repair.odb``: 12 of the 14 are ``rebuffer`` cells (``sg13g2_buf_1``) within 15 um of each
+  other, each driving one load and the next, ahead of two fan-out tree buffers. The placement
+  repair lists only runs of single-fanout rebuffer cells, so it leaves such a run. In
+  ``6_final.odb`` the run is gone and the net's deepest path has 11 buffers, most of them wire
+  repeaters across the writer's queue.
 - The fix stage's result comes from a run on 4 threads in a scratch folder, not from make in the
   build folder.
