@@ -35,7 +35,7 @@ of each run. A run that makes no transfer for 40,000 clocks fails.
        at a picture boundary with different factors and bases, five pictures through two banks,
        then, each after a reset, pictures lost whole with their banks written after the writer
        passed their numbers (13, eight more in a lap that brings number 13 round with its bank
-       committed two numbers ahead of the writer, then 1 and 4)
+       committed two numbers ahead of the writer, then 1 and 4, then 8, 11, 12, 14 and 15)
    * - ``test=skip``
      - A 129-CTU loss and three losses resolved while the reader is drained, latency at most 8
    * - ``test=stress,seed=5``
@@ -64,7 +64,7 @@ requirement of :doc:`integration`. The pictures run releases banks by drain and 
 passes over a committed bank, lands ``BANK_PICTURE`` writes one clock before, at and one clock
 after a release, and makes the fetch guess the next picture wrongly and fetch row 0 again.
 
-The last two parts of the pictures run program the banks as the software of :doc:`integration`
+The last three parts of the pictures run program the banks as the software of :doc:`integration`
 (section Programming sequence) does. A bank is written once ``STATUS`` shows it released, its
 ``BANK_PICTURE`` is read back, and a bank that reads released is written again for the next number.
 The read-back must agree with the bench's bank model, and each part also lists the numbers that it
@@ -73,19 +73,31 @@ the first part picture 13 is lost whole and its ``BANK_PICTURE`` write lands aft
 started, so the read-back must show the bank released. The next lap sends pictures 14, 15, 1, 4, 8
 and 11 with their last ten CTUs, so its starts pass over one, two, three and two numbers. Each of
 the eight numbers lost there (0, 2, 3, 5, 6, 7, 9 and 10) is written between about 3,000 and 9,500
-clocks after the start that passed it, so its mark must hold that long. With the second part, the
-marks of 11 of the 16 numbers are held to a late write, and those of 8, 11, 12, 14 and 15 are not.
-The writer stops after picture 11, and once picture 11 has drained the software commits number 13,
-two numbers ahead of the writer, before picture 12 starts. That read-back must show the bank valid,
-and the second picture 13 must read and write only through the bank written for it. In the second
-part pictures 1 and 4 are lost whole, both banks are written after the writer passed those numbers,
-and every picture must still come out. The software polls ``STATUS`` only while the ports move, so
-a block that stops still fails the run at the 40,000-clock limit.
+clocks after the start that passed it, so its mark must hold that long. The writer stops after
+picture 11, and once picture 11 has drained the software commits number 13, two numbers ahead of the
+writer, before picture 12 starts. That read-back must show the bank valid, and the second picture 13
+must read and write only through the bank written for it. In the second part pictures 1 and 4 are
+lost whole, both banks are written after the writer passed those numbers, and every picture must
+still come out. The third part sends picture 6 whole and then pictures 7, 9, 10, 13 and 0 with their
+last ten CTUs, so its starts pass over one, two and two numbers and lose pictures 8, 11, 12, 14 and
+15 whole. Each of their banks is written between about 2,500 and 6,400 clocks after the start that
+passed its number, and pictures 13 and 0 must read through the banks written for them. Once picture
+0 has drained, each of the five numbers is written again, after starts that must leave its mark set,
+and must still read released. With the three parts, the mark of every number from 0 to 15 is held to
+a late write. The software polls ``STATUS`` only while the ports move, so a block that stops still
+fails the run at the 40,000-clock limit.
 
 The bench does not check the order of read addresses within a row (only the data that arrives),
 or the slot-reuse and one-picture-ahead rules other than through the data they would corrupt.
 Latencies are measured from the clock that took the causing record, or from the last beat of the
 row when that is later, so they are upper bounds.
+
+The bench's bank model dates a picture start from the clock in which ``ri_`` takes the picture's
+first record. The writer can hold that record in its queue while it waits for the reader, so the
+block's start can come later. No case has a queued start that passes over a number, so the model
+and the block agree in every run, but such a case would move the model's marks ahead of the
+block's. In the first two parts every software write lands before the writer's next start, so
+only the third part's writes after the drain hold a mark across starts that must keep it.
 
 Other checks
 ------------

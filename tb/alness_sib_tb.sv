@@ -1680,6 +1680,8 @@ module alness_sib_tb;
     lost_number_written_ahead();
     power_on();
     two_pictures_lost_whole();
+    power_on();
+    five_pictures_lost_whole();
   endtask
 
   // Lose picture 13 whole, write its bank after the start of picture 14, and bring the writer
@@ -1773,6 +1775,53 @@ module alness_sib_tb;
       fail($sformatf("%0d BANK_PICTURE writes came after the writer had passed their number, expected those of pictures 1 and 4",
                      passed_writes));
     $display("bench: cycle %0d every picture came out after two banks were written for pictures lost whole", cycle);
+  endtask
+
+  // Lose pictures 8, 11, 12, 14 and 15 whole in a lap from picture 6 to picture 0, and write each
+  // bank after the start that passed its number. With the parts before, every number's mark is
+  // then held to a late write.
+  task automatic five_pictures_lost_whole();
+    int lost [$];
+    int lap [$];
+    $display("bench: cycle %0d pictures 8, 11, 12, 14 and 15 lost whole and their banks written after the writer passed them", cycle);
+    software_banks(6, 1, 2);
+
+    // Expect each lost number's bank, written after the start that passed it, to read released
+    lost = '{8, 11, 12, 14, 15};
+    foreach (lost[i])
+      lost_number[lost[i]] = 1;
+    fork
+      software_banks(6, 1, 11);
+    join_none
+    slice_length = 30;
+
+    // Picture 6 whole, then pictures 7 to 0 with their last ten CTUs, without the lost ones
+    add_ctus(6, 0, 509, 1);
+    lap = '{7, 9, 10, 13, 0};
+    foreach (lap[i])
+      add_ctus(lap[i], 500, 509, 1);
+    run_stream();
+
+    wait_drained(6);
+    check_counters();
+    if (passed_writes != 5)
+      fail($sformatf("%0d BANK_PICTURE writes came after the writer had passed their number, expected those of pictures 8, 11, 12, 14 and 15",
+                     passed_writes));
+
+    // Expect pictures 13 and 0 to read from configurations 8 and 11, the ones written for them
+    if (!reads_of_config.exists(8) || !reads_of_config.exists(11))
+      fail("picture 13 or 0 came out without reading the co-located picture of the bank written for it");
+    $display("bench: cycle %0d pictures 13 and 0 came out through their own banks, and the banks written for the lost pictures 8, 11, 12, 14 and 15 stayed released", cycle);
+
+    // Write each lost number again once both banks are released
+    // The software's writes above all land before the writer's next start. These writes come after
+    // starts that keep none of the five numbers, so every mark must also outlive those.
+    foreach (lost[i]) begin
+      reg_write(16'h0100, 32'h100 | 32'(lost[i]));
+      expect_register(16'h0100, 32'(lost[i]), $sformatf("BANK_PICTURE of bank 0 written again for lost picture %0d after picture 0 drained",
+                                                        lost[i]));
+    end
+    $display("bench: cycle %0d banks written again for the lost pictures 8, 11, 12, 14 and 15 after picture 0 drained stayed released", cycle);
   endtask
 
   // A loss of 129 CTUs and losses resolved while the reader is drained
