@@ -137,13 +137,21 @@ in ``func``. Its ``signoff run signoff/alness_sib_eco.toml --record -j 10`` (own
 ``SIGNOFF PASS alness_sib_eco: 30 passed`` (``frozen`` among them): setup +0.167 ns at 8.039 ns,
 hold +0.050 ns, 108.94 mW, IR drop 0.102%, 63 instances touched by its count.
 
+make signoff
+------------
+
+Afterwards ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` ran as one command in the
+route-14 clone at commit ``28c472c``, whose flow is ``cdd8560``'s, so every stage was up to date
+and none ran again (05:31 to 06:29 UTC, ``runs/route-14-make-signoff.txt``). The clock tree check
+failed on the same four items. ``check-ports``, the scan shift, ``x-check``, ``bench-lanes2`` and
+the revision's floorplan check passed. Both sign-off runs, with the release bars, gave ``SIGNOFF
+PASS alness_sib: 30 passed`` (``record`` among them) and ``SIGNOFF PASS alness_sib_eco: 31
+passed``, with the figures above. The target failed at the end on ``check-clock`` alone.
+
 Not run
 -------
 
-- ``make signoff`` as one command: its parts were run one by one, as above, since the session's
-  time did not allow the whole again after the two flow changes. It would fail on the clock tree
-  check.
-- ``--release`` for either configuration, and ``make mutants-long``.
+- ``make mutants-long``.
 - The longest buffer chains of the high-fanout nets after the placement repair
   (``reports/fanout_3_2_repair.txt``) read 14 buffers in series on ``_10957_`` (a ``nand2_2`` of
   the writer's queue control, 279 loads) and 7 on two more nets. Traced afterwards in
