@@ -150,13 +150,13 @@ route-11's base views (``func``, slow) it failed, as it should, on 102 partially
 the trunk nets that route-11's fix stage left open (553 drivers without parasitics drive no
 load and are passed).
 
-The mutant check (run ``signoff --only mutants`` on the working tree of ``7651cda``) caught 29 of
-30 mutants over all modules and 20 of 20 in control logic. Among those caught is bit 9 of the ring
+The mutant check of the CI run on ``6d7654b`` (``make ci``) caught 29 of 30 mutants over all
+modules and 20 of 20 in control logic. Among those caught is bit 9 of the ring
 node's ``passed`` marks stuck at 0, which ``test=pictures`` catches at the late write of lost
 number 9. The command proved one more mutant equivalent (the enable of the concealment lanes' clock
 gate with ``data_valid`` stuck at 1) and set one aside (the select of record buffer bank 1 with
-``read`` stuck at 1). The coverage check of the CI run on ``0fb47a7`` (``make ci``) covered 100% of lines
-and 99.07% of branches. The uncovered branches are the reader's ``read_current`` path,
+``read`` stuck at 1). The coverage check of the same run covered 100% of lines and 99.07% of
+branches. The uncovered branches are the reader's ``read_current`` path,
 which the commit bypass and the VB read of the next CTU leave unused.
 
 The one survivor is bit 21 of the 32-bit ``WRITE_ERRORS`` counter stuck at 0. The counter
