@@ -17,40 +17,49 @@ review. Run records are in `runs/`.
 
 The design counts as signed off when one `make signoff` gives `SIGNOFF PASS` for both
 configurations, the base at 120 MHz and the ECO revision at 124.4 MHz, with every own check
-passing. **Release 1.2 (run route-14) is not signed off by that definition, so it is not released**; release 1.1 is the last release made, and it carries the bank release fault that 1.2 mends. `make signoff` was not run as one
-command on route-14 (the session ran its parts one by one), and the project's clock tree check
-fails on four items, so `make signoff` would fail on it.
+passing. **Release 1.2 (run route-14) is not signed off by that definition**: one `make signoff`
+with the release bars gave `SIGNOFF PASS` for both configurations and passed every own check but
+the clock tree check, which fails on four items (open, below). Release 1.2 is made from route-14
+as the best routed database, as release 1.1 was from route-13.
 
 Release 1.2 is built from the RTL of commit `612952b` (the specification, section RTL freeze).
 Its one change since release 1.1 is the release of configuration banks whose picture number the
 writer has passed, in any clock and whenever the bank was written, so that a bank written late for
 a picture lost whole neither goes stale nor leaves the block without a bank (design review F-10).
-The bench checks it in `test=pictures` (three cases, each failing on an earlier ring node), and
-the message model shows the earlier rules failing and this one passing (`make model`).
+The bench checks it in `test=pictures`: three cases each fail on an earlier ring node, and a
+fourth holds, with them, the passed mark of every picture number to a late write. The message
+model shows the earlier rules failing and this one passing (`make model`).
 
-Its figures come from run route-14 (`runs/route-14.rst`, `runs/route-14-signoff.txt`, picture
-`runs/route-14.png`): the flow of commit `cdd8560` on 8 threads in a new clone, with the sign-off
-files, bench and documents of commit `cdd8560` and later (this README's commit; they change no stage's input). The flow is release 1.1's with two changes that
-route-14 asked for: the fix stage removes runs of rebuffer cells that the routing stage's repair
-strung on one wire (one of 38 held a scaling lane 1.5 ns short at 8.039 ns), and the final stage
-trims the die's east margin to hold the outline at RTL freeze, since the floorplan derives the
-core from the synthesized area, which the new RTL made one site pair wider.
+Its figures come from run route-14 (`runs/route-14.rst`, `runs/route-14-signoff.txt`,
+`runs/route-14-make-signoff.txt`, picture `runs/route-14.png`): the flow of commit `cdd8560` on 8
+threads in a new clone. `make signoff SIGNOFF_FLAGS=--release` then ran as one command in that
+clone at commit `28c472c`, which changes no stage's input, so no stage ran again. The flow is
+release 1.1's with two changes that route-14 asked for: the fix stage removes runs of rebuffer
+cells that the routing stage's repair strung on one wire (one of 38 held a scaling lane 1.5 ns
+short at 8.039 ns), and the final stage trimmed the die's east margin to the outline at RTL
+freeze. Since commit `7c9e6f8` the floorplan stage takes the core from that outline instead, so a
+rebuild from this commit makes a new layout, not route-14's (run route-15, below). Release 1.2
+rebuilds from commit `28c472c`.
 
-- Base at 120 MHz: `signoff run signoff/alness_sib.toml --record` gave `SIGNOFF PASS alness_sib:
-  29 passed` (setup +0.232 ns at 8.333 ns, hold +0.050 ns at fast, 105.28 mW on `test=workload`
-  at typical, static IR drop 0.098%, port register skew 0.280 ns, clock slew 97 ps at typical,
-  die 4,015,635 um2), and renewed the base's rows of `runs/signoff.csv`. Its hand-off views read
-  back in OpenSTA give the same setup and hold. By the flow at 8.039 ns: -0.062 ns.
+- Base at 120 MHz: `SIGNOFF PASS alness_sib: 30 passed` in `make signoff` with the release bars
+  (setup +0.232 ns at 8.333 ns, hold +0.050 ns at fast, 105.28 mW on `test=workload` at typical,
+  static IR drop 0.098%, port register skew 0.280 ns, clock slew 97 ps at typical, die 4,015,635
+  um2); `--record` wrote these figures to `runs/signoff.csv` before. Its hand-off views read back
+  in OpenSTA give the same setup and hold. By the flow at 8.039 ns: -0.062 ns.
 - ECO revision at 124.4 MHz: five rounds on the routed base, each proved by `equiv` and `rtl`; 64
   instances touched (round 3 removes 82 buffers of the `mw_wready` enable trees and adds 60);
-  setup +0.167 ns at 8.039 ns by the flow. `signoff run
-  signoff/alness_sib_eco.toml --record` gave `SIGNOFF PASS alness_sib_eco: 30 passed` (`frozen`
-  among them; setup +0.167 ns at 8.039 ns, hold +0.050 ns, 108.94 mW, IR drop 0.102%, 63
-  instances touched by its count) and renewed the revision's rows of `runs/signoff.csv`.
-- Own checks, run one by one on route-14: `check-ports`, `scan-shift` (eight chains), `x-check`
-  and `bench-lanes2` pass; `check-clock` fails on four items (below). The revision's floorplan check (`eco-checks`) passes, and its hand-off views read back give setup +0.167 ns and hold +0.050 ns at fast.
-- Not run on route-14: `make signoff` as one command, and `--release` for either
-  configuration.
+  setup +0.167 ns at 8.039 ns by the flow. `SIGNOFF PASS alness_sib_eco: 31 passed` in the same
+  `make signoff` (`frozen` among them; setup +0.167 ns at 8.039 ns, hold +0.050 ns, 108.94 mW, IR
+  drop 0.102%, 63 instances touched by its count).
+- Own checks in that `make signoff`: `check-ports`, `scan-shift` (eight chains), `x-check`,
+  `bench-lanes2` and the revision's floorplan check (`eco-checks`) pass; `check-clock` fails on
+  four items. The revision's hand-off views read back give setup +0.167 ns and hold +0.050 ns at
+  fast.
+- The bench and documents changed after that run (the fourth case of `test=pictures`); the CI
+  run on `6d7654b` passed the bench, mutants (29 of 30, 20 of 20) and coverage with them.
+
+Run route-15 rebuilds from the flow of `7c9e6f8` (the floorplan on the frozen outline) with one
+`make -j3 signoff SIGNOFF_FLAGS=--release` from an empty `build/` (`runs/route-15.rst`). At this commit route-15 is in detailed routing, and none of its figures is in.
 
 Open:
 - The clock tree's own targets (design review F-7, `signoff/pending`): route-14 routes 0.476 ns of
@@ -58,16 +67,17 @@ Open:
   (2.8 and 1.2); its SRAM lead meets its target. Seven attempts before it missed these targets;
   the best figures are release 1.1's (route-13: 0.482 and 0.248 ns, 2.823 and 1.307 ns). The
   large gates' registers come last and spread about 0.24 ns under each gate, and the
-  single-register gates come a stage early.
-- The floorplan derives the core from the synthesized area instead of holding the frozen outline;
-  the final stage's trim of the east margin stands in until a full run with a fixed outline.
-- The placement repair keeps its own copy of the procedure that lists rebuffer runs
-  (`flow/repair.tcl`, beside `flow/buffer_chains.tcl`), so that route-14's stages up to routing
-  stay valid; the routing stage's own repair rounds still make such runs, which the fix stage
-  removes.
+  single-register gates come a stage early. The fast targets scale the slow ones by the tree
+  stage's ratio of fast to slow insertion (0.43), while the routed trees read 0.46 to 0.48, so a
+  tree that meets 2.8 ns at slow would still read about 1.3 ns at fast.
 - The mutant `u_ring_node.write_errors[21]` stuck at 0 survives the CI bench (29 of 30 caught);
-  `make mutants-long` kills it in about 70 minutes. The bench holds the passed marks of 11 of the
-  16 picture numbers to a late bank write; a mark lost on 8, 11, 12, 14 or 15 would go unseen.
+  `make mutants-long` kills it in about 70 minutes.
+- The bench's bank model dates a picture start from the first record that `ri_` takes, which can
+  be earlier than the block's start when the writer queues that record; no case passes over a
+  number with a queued start (`doc/verification.rst`).
+- The placement repair removes runs of single-fanout rebuffer cells only; route-14 kept a run of
+  12 rebuffer cells that each drive one load and the next on one net up to the routing stage
+  (`runs/route-14.rst`).
 - Runs at a fixed thread count do not repeat exactly (run route-11), so a rebuild may differ a
   little from route-14; the `record` check allows 2%. route-14's fix stage ran on 4 threads.
 - A stray file named with a control character (a copy of a congestion report) appeared in the
@@ -125,7 +135,9 @@ content of its inputs changes; the settings are split by stage in `flow/settings
 signoff` builds both revisions to GDS with their hand-off views, runs the project's own checks
 (clock tree, port paths, scan shift, four-state, two scaling lanes, and the floorplan check of the
 revision), and both sign-off configurations; every part runs, and the target fails at the end if
-any part failed, which today is the clock tree check (open, see above). `make eco` takes the routed base through the 124.4 MHz timing ECO rounds
+any part failed, which today is the clock tree check (open, see above). Under `make -j3` the
+base's sign-off runs beside the ECO rounds, and `SIGNOFF_FLAGS=--release` adds the release bars.
+`make eco` takes the routed base through the 124.4 MHz timing ECO rounds
 into `build/eco/`, `make eco-equiv` proves each round, and `make eco-signoff` runs the revision's
 sign-off (`signoff/alness_sib_eco.toml`). `make mutants-long` runs the mutant check with the long
 `test=write_errors` run (about 70 minutes). `make model` runs the two Murphi models (needs
