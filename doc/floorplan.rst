@@ -157,7 +157,9 @@ mean. Insertion delay counts twice in the 5% derates, so it is held to 2.8 ns at
 derate on a path between far registers). The SRAM lead stays at about 1.0 ns because it buys most
 of the 1.09 ns of ``A_DIN`` hold at the slow corner and adds to the read path. The fast corner's
 targets are about the slow ones scaled by the tree stage's ratio of fast to slow (0.47 for skew,
-0.43 for insertion).
+0.43 for insertion). On the routed trees of route-13 and route-14 the insertion's ratio is 0.46
+to 0.48, so the fast insertion target is the tighter of the two, and a tree that meets 2.8 ns at
+slow still reads about 1.3 ns at fast.
 
 .. list-table::
    :header-rows: 1
