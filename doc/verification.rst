@@ -181,7 +181,9 @@ mutants over all modules, bit 21 of ``WRITE_ERRORS`` by ``test=write_errors``, a
 control logic. With that mutant on, the run ends with ``register 0x0014 read 0x000001de, expected
 0x002001de``. The check took 67 minutes, because the run goes three times in a row: with no mutant,
 again from a start of all ones, and then with the mutants that no shorter run catches (bit 21, and
-the two that are then proved equivalent or set aside). The coverage check with the entry (run
+the two that are then proved equivalent or set aside). ``make mutants-long`` on commit ``bfaac0c``, with the bench's
+fourth pictures case, again caught 30 of 30 and 20 of 20, in 6,578 s on a machine shared with a
+routing run. The coverage check with the entry (run
 ``cov3``) took 15 minutes and gave the same 100% of lines and 99.07% of branches. By these
 figures the function checks in CI would take over an hour instead of about 3 minutes (an estimate,
 since CI runs them with 8 jobs), so CI keeps the 12 runs, and at a release bit 21 still counts as a

@@ -71,7 +71,7 @@ Open:
   stage's ratio of fast to slow insertion (0.43), while the routed trees read 0.46 to 0.48, so a
   tree that meets 2.8 ns at slow would still read about 1.3 ns at fast.
 - The mutant `u_ring_node.write_errors[21]` stuck at 0 survives the CI bench (29 of 30 caught);
-  `make mutants-long` kills it in about 70 minutes.
+  `make mutants-long` kills it (30 of 30 on `bfaac0c`, 6,578 s beside a routing run).
 - The bench's bank model dates a picture start from the first record that `ri_` takes, which can
   be earlier than the block's start when the writer queues that record; no case passes over a
   number with a queued start (`doc/verification.rst`).
