@@ -318,3 +318,13 @@ parasitics and ideal clocks.
      - 0 (router, routing rules and the kit's DRC deck)
      - 757,467
      - :doc:`route-14`
+   * - route-15
+     - The flow of ``7c9e6f8`` (floorplan on the frozen outline) on the RTL of ``612952b``, one ``make -j3 signoff SIGNOFF_FLAGS=--release`` from an empty ``build/`` (8 threads); base ``SIGNOFF PASS`` 30 with the release bars; ECO revision ``SIGNOFF FAIL`` on ``record`` alone (61 touched against the recorded 63), 30 passed; ``check-clock`` fails (3 items)
+     - 8.333 and 8.039 (sign-off)
+     - +0.114 at 8.333; -0.179 at 8.039 (flow); ECO +0.134 (sign-off) at 8.039
+     - 0
+     - +0.051 fast (sign-off)
+     - 0 after layer assignment
+     - 0 (router, routing rules and the kit's DRC deck)
+     - 758,261
+     - :doc:`route-15`

@@ -58,13 +58,22 @@ rebuilds from commit `28c472c`.
 - The bench and documents changed after that run (the fourth case of `test=pictures`); the CI
   run on `6d7654b` passed the bench, mutants (29 of 30, 20 of 20) and coverage with them.
 
-Run route-15 rebuilds from the flow of `7c9e6f8` (the floorplan on the frozen outline) with one
-`make -j3 signoff SIGNOFF_FLAGS=--release` from an empty `build/` (`runs/route-15.rst`). At this commit route-15 is in detailed routing, and none of its figures is in.
+Run route-15 (`runs/route-15.rst`, picture `runs/route-15.png`) rebuilt this commit's flow, the
+floorplan on the frozen outline, with one `make -j3 signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=6` from an empty `build/` on 8 threads (05:29 to 10:47 UTC). Base: `SIGNOFF
+PASS alness_sib: 30 passed` (setup +0.114 ns at 8.333 ns, hold +0.051 ns, 105.29 mW, IR drop
+0.166%). ECO revision: five rounds, 61 instances touched by the flow's count, setup +0.134 ns at
+8.039 ns by the flow, each round proved. Its sign-off gave `SIGNOFF FAIL alness_sib_eco: 30 passed; failed: record`, every check but `record` passing (setup +0.134 ns, hold +0.051 ns, 108.95 mW, IR drop 0.172%): the command counts 61 instances touched, and `runs/signoff.csv` holds route-14's 63, beyond its 2%. The file keeps release 1.2's figures. Its own checks pass but the clock
+tree check, which fails on three items (0.498 and 0.289 ns of skew, 1.316 ns of insertion at
+fast; 2.756 ns at slow meets its target), so route-15 is not signed off either. Release 1.2 stays
+route-14, whose figures the integration notes give; route-15 is recorded as the rebuild of this
+commit.
 
 Open:
 - The clock tree's own targets (design review F-7, `signoff/pending`): route-14 routes 0.476 ns of
   skew at slow (target 0.45) and 0.277 ns at fast (0.25), and 2.851 and 1.372 ns of insertion
-  (2.8 and 1.2); its SRAM lead meets its target. Seven attempts before it missed these targets;
+  (2.8 and 1.2); its SRAM lead meets its target. route-15 reads 0.498 and 0.289 ns of skew and
+  2.756 ns (met) and 1.316 ns of insertion. Seven attempts before route-14 missed these targets;
   the best figures are release 1.1's (route-13: 0.482 and 0.248 ns, 2.823 and 1.307 ns). The
   large gates' registers come last and spread about 0.24 ns under each gate, and the
   single-register gates come a stage early. The fast targets scale the slow ones by the tree
