@@ -60,5 +60,5 @@ set clock_hub_ends 6
 # 102 of the rule's nets open at their pins, with minimum-area misses at their wire ends (sign-off
 # opens, parasitics and routing), and the ECO's router stopped on them (DRT-0206). The routing
 # stage, which routed them in its own session, left them whole (its extraction: no partial net).
-set clock_trunk_width 1
-set clock_trunk_spacing 1
+set clock_trunk_width 2
+set clock_trunk_spacing 2
