@@ -1,74 +1,6 @@
 # Timing ECO steps
 source flow/post_route.tcl
 
-# Hold the wires of the nets with a non-default rule through detailed routing in a new session
-# The detailed router of this release reads a routed net's wires at the layer's default width when
-# a session opens a routed database (it passes over the rule of each path), and at its end it
-# writes every signal net back from what it read. route-11's fix stage, routing in a session of its
-# own, so left the 102 nets of the clock trunk's rule open at their pins with minimum-area misses
-# at their wire ends, and an ECO round's router stopped on them (DRT-0206). The router of the
-# routing stage, which routes the rule's nets in its own session, leaves them whole.
-#
-# hold_rule_wires: each routed net with a rule takes its wire aside (detached, kept in the
-# block), becomes special, and takes special wires of the same shapes, so that the router sees
-# its true outline as a fixed shape of that net and neither routes nor rewrites it. A rule net
-# that has no wire (one that the session changed) is left to the router, which routes it by its
-# rule. release_rule_wires undoes this before anything reads the wires again.
-# Both run in the same session, with no detailed routing after the release and no save before it.
-
-proc hold_rule_wires {} {
-    set held {}
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set iterator [odb::dbWirePathItr]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set special [odb::dbSWire_create $net ROUTED]
-        set boxes 0
-        $iterator begin $wire
-        while {[$iterator getNextPath $path]} {
-            while {[$iterator getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set point [$path_shape cget -point]
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    if {$via eq "NULL"} { error "a via of [$net getName] has no definition" }
-                    odb::dbSBox_create $special $via [$point getX] [$point getY] STRIPE
-                } else {
-                    set x1 [$shape xMin]
-                    set y1 [$shape yMin]
-                    set x2 [$shape xMax]
-                    set y2 [$shape yMax]
-                    # dbSBox directions: 1 horizontal, 2 vertical; the width is the short side
-                    set vertical [expr {($y2 - $y1) > ($x2 - $x1)}]
-                    odb::dbSBox_create $special [$shape getTechLayer] $x1 $y1 $x2 $y2 STRIPE \
-                        [expr {$vertical ? 2 : 1}] [expr {$vertical ? $x2 - $x1 : $y2 - $y1}]
-                }
-                incr boxes
-            }
-        }
-        if {!$boxes} { error "no shapes read from the wire of [$net getName]" }
-        $wire detach
-        $net setSpecial
-        lappend held $net $wire $special
-    }
-    puts "RULE WIRES [expr {[llength $held] / 3}] nets with a rule held as special wires"
-    return $held
-}
-
-proc release_rule_wires {held} {
-    foreach {net wire special} $held {
-        odb::dbSWire_destroy $special
-        $net clearSpecial
-        if {[$net getWire] ne "NULL"} { error "[$net getName] took a wire while it was held" }
-        $wire attach $net
-    }
-    puts "RULE WIRES [expr {[llength $held] / 3}] nets with a rule given back their wires"
-}
-
 # ECO settings
 # The setup margin covers the change from the placement estimate of each changed net to its
 # routed wire. Only sizing and buffering are used: no cloning, pin swaps or buffer removal.
@@ -341,13 +273,11 @@ proc finish_round {stage} {
     set report $::build/reports/drc_$stage.rpt
     set route_args [list -droute_end_iter $::route_end_iteration -output_drc $report -verbose 1]
     set start [clock seconds]
-    set rule_wires [hold_rule_wires]
     detailed_route {*}$route_args
     for {set round 1} {$round <= $::post_route_antenna_rounds && [check_antennas]} {incr round} {
         repair_antennas $::antenna_diode -ratio_margin $::antenna_ratio_margin
         detailed_route {*}$route_args
     }
-    release_rule_wires $rule_wires
     puts "ECO routing [expr {[clock seconds] - $start}] s"
     set antennas [check_antennas -report_file $::build/reports/antennas_$stage.rpt]
     if {![design_is_routed]} { error "unrouted nets are left after $stage" }

@@ -122,7 +122,6 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 global_connect
 set report $build/reports/drc_5_3_fix.rpt
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $report -verbose 1]
-set held_rule_wires [hold_rule_wires]
 detailed_route {*}$route_args
 
 # Repair what antennas are left, with the margin of the routing stage
@@ -131,7 +130,6 @@ for {set round 1} {$round <= $post_route_antenna_rounds && [check_antennas]} {in
     detailed_route {*}$route_args
 }
 reroute_violations $report $route_args
-release_rule_wires $held_rule_wires
 check_antennas -report_file $build/reports/antennas_5_3_fix.rpt
 if {![design_is_routed]} { error "unrouted nets are left" }
 set drc [drc_count $report]
