@@ -238,7 +238,13 @@ Found by runs
        and the SRAM lead meet their targets, slow skew and both insertions do not. A seventh
        attempt (exp-13: one more stage for large gates, sub-taps of at most 64 registers) read
        worse on its global routes at fast and in setup and was not routed (route-13).
-     - Runs route-7 to route-13, exp-13, clock-study-1, ``make check-clock``, sign-off ``clocks``
+       route-14 missed on all four and route-15 on three. A ninth attempt, route-16, gives the
+       trunk its twice-wide rule again, since this release's router leaves a routed rule net as
+       it is in a later session (two scratch tests, run route-16): on its global routes 0.493 ns
+       of skew at slow and 0.247 ns at fast, insertion 2.760 and 1.234 ns, against route-15's
+       0.543, 0.315, 2.885 and 1.375 ns. Its routing stage had not ended when the session did,
+       so it has no routed figure.
+     - Runs route-7 to route-16, exp-13, clock-study-1, ``make check-clock``, sign-off ``clocks``
    * - F-8
      - The worst setup path of route-6 at 8.039 ns runs from ``mw_wready`` into the skid and
        ``mw_wdata`` enables. It holds no hold cell: the capture registers sit behind the drain

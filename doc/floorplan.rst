@@ -244,9 +244,17 @@ the macro boxes by instance name.
   chain of its own, cut short by three stages for the gate and its buffer, with sub-taps of its
   registers in each region reached by chains of their own. Gated registers are balanced by where
   the gate hangs, not by added delay.
-- The trunk and the SRAM branch took twice the width and spacing on Metal3 to Metal5 up to
-  route-11. From route-12 they take the default rule: on route-11 the fix stage's router, in a
-  session of its own, left the 102 nets of that rule open at their pins (run route-11).
+- The trunk and the SRAM branch take twice the width and spacing on Metal3 to Metal5
+  (``clock_trunk_width`` and ``clock_trunk_spacing`` 2): 383 trunk nets and 63 SRAM branch nets
+  on route-16. route-11 had the rule, and its fix stage, routing in a session of its own, left
+  the 102 nets of the rule open at their pins (run route-11), so route-12 to route-15 took the
+  default rule. On this release's router a new session that routes changed nets leaves routed
+  rule nets as they are: 24 trunk nets routed at the rule on route-15's database kept their
+  shapes, with no partially extracted net, through a second session that resized a buffer and
+  routed its nets (run route-16). On the global routes the rule took the register skew from
+  0.543 to 0.493 ns at slow and 0.315 to 0.247 ns at fast, and the insertion from 2.885 to
+  2.760 ns at slow and 1.375 to 1.234 ns at fast (route-15 against route-16, whose stages before
+  the tree are route-15's).
 
 .. list-table:: Hubs of the trunk (route-12's tree stage; route-11's in brackets)
    :header-rows: 1

@@ -328,3 +328,13 @@ parasitics and ideal clocks.
      - 0 (router, routing rules and the kit's DRC deck)
      - 758,261
      - :doc:`route-15`
+   * - route-16
+     - The flow of ``ca5af2b``: route-15's with the clock trunk and SRAM branch at twice the width and spacing (383 and 63 nets), from route-15's stitched placement, one ``make -j3 signoff SIGNOFF_FLAGS=--release`` (8 threads); clk skew 0.493 / 0.247 ns, insertion 2.760 / 1.234 ns on the global routes; routing stage not ended at the end of the session
+     - 8.039 (flow)
+     - -0.733 (global routes); -0.503 (routed, after repair round 1)
+     - -11.347 (global routes)
+     - +0.031 fast (global routes)
+     - 0 after layer assignment
+     - 9 in the antenna round's routing, iteration 16
+     - 
+     - :doc:`route-16`

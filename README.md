@@ -38,7 +38,7 @@ release 1.1's with two changes that route-14 asked for: the fix stage removes ru
 cells that the routing stage's repair strung on one wire (one of 38 held a scaling lane 1.5 ns
 short at 8.039 ns), and the final stage trimmed the die's east margin to the outline at RTL
 freeze. Since commit `7c9e6f8` the floorplan stage takes the core from that outline instead, so a
-rebuild from this commit makes a new layout, not route-14's (run route-15, below). Release 1.2
+rebuild from a later commit makes a new layout, not route-14's (runs route-15 and route-16, below). Release 1.2
 rebuilds from commit `28c472c`.
 
 - Base at 120 MHz: `SIGNOFF PASS alness_sib: 30 passed` in `make signoff` with the release bars
@@ -58,7 +58,7 @@ rebuilds from commit `28c472c`.
 - The bench and documents changed after that run (the fourth case of `test=pictures`); the CI
   run on `6d7654b` passed the bench, mutants (29 of 30, 20 of 20) and coverage with them.
 
-Run route-15 (`runs/route-15.rst`, picture `runs/route-15.png`) rebuilt this commit's flow, the
+Run route-15 (`runs/route-15.rst`, picture `runs/route-15.png`) rebuilt the flow of commit `7c9e6f8` (unchanged up to `8b36360`), the
 floorplan on the frozen outline, with one `make -j3 signoff SIGNOFF_FLAGS=--release
 SIGNOFF_JOBS=6` from an empty `build/` on 8 threads (05:29 to 10:47 UTC). Base: `SIGNOFF
 PASS alness_sib: 30 passed` (setup +0.114 ns at 8.333 ns, hold +0.051 ns, 105.29 mW, IR drop
@@ -66,8 +66,18 @@ PASS alness_sib: 30 passed` (setup +0.114 ns at 8.333 ns, hold +0.051 ns, 105.29
 8.039 ns by the flow, each round proved. Its sign-off gave `SIGNOFF FAIL alness_sib_eco: 30 passed; failed: record`, every check but `record` passing (setup +0.134 ns, hold +0.051 ns, 108.95 mW, IR drop 0.172%): the command counts 61 instances touched, and `runs/signoff.csv` holds route-14's 63, beyond its 2%. The file keeps release 1.2's figures. Its own checks pass but the clock
 tree check, which fails on three items (0.498 and 0.289 ns of skew, 1.316 ns of insertion at
 fast; 2.756 ns at slow meets its target), so route-15 is not signed off either. Release 1.2 stays
-route-14, whose figures the integration notes give; route-15 is recorded as the rebuild of this
-commit.
+route-14, whose figures the integration notes give; route-15 is recorded as the rebuild of commit
+`8b36360`.
+
+The flow since commit `ca5af2b` gives the clock trunk and the SRAM branch twice the width and
+spacing again, the ninth attempt at the clock tree targets (run route-16, `runs/route-16.rst`).
+On its global routes the register skew reads 0.493 ns at slow and 0.247 ns at fast and the
+insertion 2.760 and 1.234 ns (route-15: 0.543, 0.315, 2.885 and 1.375 ns). Two scratch tests show
+that this release's router keeps a routed net of the rule as it is through a later session's
+routing that does not route it again; what left route-11's rule nets open in its fix stage was
+not reproduced. route-16's routing stage had not ended when the
+session did, so it has no routed clock figure, ECO revision or sign-off; a rebuild from this
+commit is route-16's flow, not route-15's.
 
 Open:
 - The clock tree's own targets (design review F-7, `signoff/pending`): route-14 routes 0.476 ns of
@@ -78,7 +88,9 @@ Open:
   large gates' registers come last and spread about 0.24 ns under each gate, and the
   single-register gates come a stage early. The fast targets scale the slow ones by the tree
   stage's ratio of fast to slow insertion (0.43), while the routed trees read 0.46 to 0.48, so a
-  tree that meets 2.8 ns at slow would still read about 1.3 ns at fast.
+  tree that meets 2.8 ns at slow would still read about 1.3 ns at fast. The ninth attempt,
+  route-16 (the trunk's twice-wide rule again), reads 0.493 and 0.247 ns of skew and 2.760 and
+  1.234 ns of insertion on its global routes; it has no routed figure yet.
 - The mutant `u_ring_node.write_errors[21]` stuck at 0 survives the CI bench (29 of 30 caught);
   `make mutants-long` kills it (30 of 30 on `bfaac0c`, 6,578 s beside a routing run).
 - The bench's bank model dates a picture start from the first record that `ri_` takes, which can
@@ -90,8 +102,9 @@ Open:
 - Runs at a fixed thread count do not repeat exactly (run route-11), so a rebuild may differ a
   little from route-14; the `record` check allows 2%. route-14's fix stage ran on 4 threads.
 - A stray file named with a control character (a copy of a congestion report) appeared in the
-  project's root during the global routing of route-10 and route-11; it was not seen in route-13
-  or route-14, and its cause was not confirmed.
+  project's root during the global routing of route-10 and route-11, and in route-16's clone
+  during the routing stage's second repair round (a global-route congestion report of one net);
+  it was deleted each time, and its cause was not confirmed.
 
 | Target | Specification | Base (route-14) | ECO revision | Run |
 |---|---|---|---|---|
