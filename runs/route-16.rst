@@ -70,14 +70,16 @@ Routing stage
 
 The first detailed route (32,589 violations in its first iteration, route-15 23,531) cleared;
 extracted, setup read -0.677 ns at 8.039 ns and hold +0.031 ns at fast. Repair round 1 touched
-160 cells and round 2 61, each routed clean (the second after 11 iterations). The antenna repair
-then added 176 diodes, and the routing after it fell from 7,426 violations to 9 (shorts and
-spacing on Metal2 to Metal5) by its tenth iteration and was still at 9 in its sixteenth at 16:30
-UTC.
+160 cells and round 2 61; the routing after each cleared (after round 1 in its twelfth
+iteration). The antenna repair
+then added 176 diodes, and the routing after it fell from 7,426 violations to 67 (47 shorts and
+20 spacing misses on Metal2 to Metal5) and stood at 8 to 10 from its thirteenth to its twentieth
+iteration (16:44 UTC; 5 shorts on Metal2, Metal4 and Metal5 and 3 spacing misses on Metal4 and
+Metal5), at seven to nine minutes an iteration. Which nets these are was not read.
 
 Result
 ------
 
-To be completed: the routing stage had not ended when this record was written, so route-16 has no
-routed clock figure, no fix stage, ECO revision or sign-off yet. Runs die with the session; the
-routing stage then starts again from ``5_1_grt.odb``.
+The routing stage had not ended at the end of the session, so route-16 has no routed clock
+figure, fix stage, ECO revision or sign-off. Its run dies with the session; a new run of the same
+flow starts the routing stage again from the global-route database.
